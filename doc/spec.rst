@@ -1,0 +1,296 @@
+=====================================
+Otranto-SARP beacon processor
+=====================================
+
+Otranto-SARP is the beacon processor of a search-and-rescue satellite payload. It takes the
+receive front end's complex baseband at 204.8 kS/s, finds 406 MHz distress-beacon carriers with a
+1,024-point FFT channelizer, demodulates each burst in a lane of its own, corrects the message
+with a shared BCH decoder and sends one record per burst to the downlink formatter. The block is
+one flat level, ``otranto``, in IHP SG13G2 for a 127.5 MHz core clock. Ports, registers, record
+format, the register ring protocol and the reset behaviour are specified in the interface
+document (Otranto-SARP interface). This document specifies the function bit by bit, so that the
+reference model and the RTL give the same records.
+
+Notation
+========
+
+All arithmetic is on two's complement integers. ``x >> n`` is an arithmetic shift right, which is
+floor division by 2^n. ``sat16(x)`` clamps to -32768..32767 and ``sat32(x)`` to the signed 32-bit
+range; ``usat32(x)`` clamps to 0..2^32-1. Phases are 32-bit unsigned words in which 2^32 is one
+turn, and phase arithmetic wraps. ``round(x)`` is the nearest integer (no ties occur below).
+
+Sample index
+============
+
+The input stage accepts a sample when ``smp_valid`` is high, the core is out of reset,
+``CONTROL.enable`` is set and at least 16 cycles have passed since the previously accepted sample.
+A sample that arrives sooner is dropped and counted in ``OVERRUN``. Accepted samples are numbered
+``s = 0, 1, 2, ...`` from the first one after ``enable`` was set. Every event inside the block
+(frames, searches, lane commands, decimation) is defined on this index, so the function does not
+depend on the sample spacing as long as the spacing is at least 16 cycles and the frame gap rule
+below holds.
+
+The input stage registers each accepted sample with its ``time_count`` and broadcasts it to the
+channelizer and to the lanes on the lane bus, a pipelined bus of registers that runs along the
+block. The bus also carries two markers that the burst scheduler sets, ``snapshot`` and ``apply``
+(see Burst scheduler).
+
+Sine and cosine table
+=====================
+
+The lanes and the twiddle table use one function of a 10-bit angle ``k`` (one turn is 1,024):
+
+* ``c(k) = round(32767 * cos(2*pi*k/1024))``
+* ``s(k) = round(32767 * sin(2*pi*k/1024))``
+
+A lane derives it from a quarter-wave table in logic. The twiddle table holds the first quarter
+turn and is loaded over the ring: word ``k`` (0 to 255) is ``{c(k)[15:0], s(k)[15:0]}``.
+
+Channelizer
+===========
+
+Frames
+------
+
+Frame ``k`` holds samples ``s = k*P .. k*P+1023``, where ``P`` is ``FRAME_PERIOD``. A frame is
+transformed only if, at its first sample, the twiddle table is loaded (``CONTROL.twiddle_loaded``),
+the detector has finished its memory sweep, and the channelizer has finished the previous frame.
+Otherwise the frame is skipped and ``STATUS.fft_late`` is set where the channelizer was still busy.
+A transform and its unload take at most 12,000 cycles, so at the testbench's 16-cycle spacing
+``P`` must be at least 1,024 + 750. The default of 1,088 serves the nominal rate.
+
+Transform
+---------
+
+Sample ``n = s - k*P`` of the frame is stored at index ``bitrev10(n)``, as the complex word
+``x = (I, Q)``. The two 512x32 banks hold index ``j`` in bank ``parity(j)`` (the XOR of its ten
+bits) at address ``j >> 1``, so the two operands of every butterfly are in different banks.
+
+The transform is a radix-2 decimation-in-time FFT in ten stages ``t = 0..9``. In stage ``t``,
+with ``h = 2^t``, every index ``a`` whose bit ``t`` is 0 forms a butterfly with ``b = a + h``. Its
+twiddle exponent is ``e = (a mod h) * 2^(9-t)``, in 0..511. The twiddle is read from the table:
+
+* ``e < 256``: ``C = c(e)``, ``S = s(e)``, taken from word ``e``
+* ``e >= 256``: with ``k = e - 256``, ``C = -s(k)`` and ``S = c(k)``, taken from word ``k``
+
+so that ``C + jS = 32767 * exp(j*pi*e/512)``. The butterfly computes, with integer products,
+
+* ``tr = (br*C + bi*S + 16384) >> 15``
+* ``ti = (bi*C - br*S + 16384) >> 15``
+* ``a' = (sat16((ar + tr) >> 1), sat16((ai + ti) >> 1))``
+* ``b' = (sat16((ar - tr) >> 1), sat16((ai - ti) >> 1))``
+
+and writes ``a'`` and ``b'`` back in place. The order of butterflies inside a stage does not change
+the result. After stage 9 index ``m`` holds bin ``X[m]`` in natural order. Bin ``m`` lies at
+``m * 200 Hz`` above the band's centre for ``m < 512`` and at ``(m - 1024) * 200 Hz`` otherwise.
+
+The unload reads the bins in order and passes the bin power
+``Pw[m] = Xr[m]^2 + Xi[m]^2`` (unsigned, at most 2^31) to the detector.
+
+Carrier detector
+================
+
+Accumulation
+------------
+
+The 512x64 power memory holds the accumulator ``A[m]`` of bin ``m`` in word ``m >> 1``, bits
+``[31:0]`` for even ``m`` and ``[63:32]`` for odd ``m``. Each transformed frame adds its powers:
+``A[m] = usat32(A[m] + Pw[m])``. After ``F`` transformed frames (``DET_FRAMES``, 0 is taken as 1)
+the detector runs a search and the accumulators start again from zero.
+
+Search
+------
+
+For each ``m`` from 0 to 1023, with ``L = A[(m-1) mod 1024]``, ``C = A[m]`` and
+``R = A[(m+1) mod 1024]``, bin ``m`` is a candidate when ``C >= DET_THRESHOLD``, ``C > L`` and
+``C >= R``. Its refinement ``r`` is found from ``D = R - L``: ``r = sign(D) * q``, where ``q`` is
+the largest of 0, 1, 2 and 3 with ``8*|D| >= q*C``. The candidate's refined frequency, in eighths
+of a bin, is ``F8 = (8*m + r) mod 8192``.
+
+Candidates are written in ascending ``m`` into the 64x64 candidate memory, at most 64; a further
+one sets ``STATUS.cand_overflow``. Entry bits are ``[9:0] m``, ``[12:10] r`` (two's complement),
+``[47:16] C``, and zero elsewhere. ``CAND_COUNT`` gives the number written, and ``PEAK_BIN`` and
+``PEAK_POWER`` give the candidate with the largest ``C`` (the first one on a tie), or zero when
+there is none.
+
+Memory sweep
+------------
+
+The SRAMs hold no reset value. After every core reset the detector writes zero into all 512 power
+words and all 64 candidate words (576 cycles) and sets ``STATUS.sweep_done``; no frame is taken
+before that.
+
+Burst scheduler
+===============
+
+Snapshot and apply
+------------------
+
+The last frame of a search group is frame ``k``. When its last sample ``k*P + 1023`` is on the lane
+bus, the scheduler takes a snapshot of the lanes: each lane's busy bit and assigned bin, and every
+end event (record or time-out, with its bin) since the previous snapshot. The snapshot reflects
+every sample before ``k*P + 1023``. The scheduler then decides its commands from the snapshot and
+the search's candidates, and the lanes carry them out on sample ``(k+1)*P``, before they process it.
+A decision that is not ready by then is discarded and ``STATUS.sched_late`` is set.
+
+Masks and capture range
+-----------------------
+
+With ``d(m1, m2) = ((m1 - m2 + 512) mod 1024) - 512``, a candidate at bin ``m`` lies in busy lane
+``L``'s mask when ``|d(m, bin[L])| <= 3``. The mask covers the carrier bin, its neighbours and the
+lines that the bit-sync pattern puts 400 Hz (two bins) either side, at bin centre or half a bin
+off. A candidate lies in ``L``'s capture range when ``3 < |d| <= CAPTURE``.
+
+Carrier table
+-------------
+
+The scheduler remembers up to 16 carriers in a table. An entry is either barred (its lane ended
+by record or time-out) or pending (no lane was free for it). A candidate matches an entry when
+``|d| <= 1``. An entry that no candidate of a search matches is removed after that search. When the
+table is full a new entry is dropped and ``STATUS.table_overflow`` is set.
+
+Decision
+--------
+
+1. Each end event in the snapshot enters the table as barred, or turns the matching entry barred.
+2. Candidates are taken in ascending ``m``:
+
+   a. A candidate in a busy lane's mask belongs to the lowest such lane and is passed over. Lanes
+      assigned earlier in the same search count as busy with their new bins.
+   b. A candidate that matches a barred entry is passed over.
+   c. A candidate that matches no entry and lies in the capture range of a busy lane is a
+      collision on the lowest such lane. A lane gets at most one collision per search.
+   d. A candidate that is not passed over is assigned to the lowest free lane, if there is one,
+      and its pending entry, if any, is removed. Where no lane is free, a candidate that matched no
+      entry becomes a pending entry, so that its collision is reported once.
+
+3. A collision command carries the refined frequency of the lane's own carrier: the ``F8`` of the
+   candidate with the largest ``C`` within ``|d| <= 1`` of ``bin[L]``, or the lane's mixer
+   frequency where there is none.
+
+Demodulator lane
+================
+
+A lane is idle until it is assigned. An assignment gives it ``bin`` and ``F8``, sets its mixer
+frequency word ``FW = F8 << 19`` and clears the mixer phase, the decimator, the buffer's fill
+count, the carrier loop, bit and frame sync and the time-out count. The lane is then busy until it
+ends, by a complete message or by time-out.
+
+Mixer and decimator
+-------------------
+
+For each sample ``x`` from its assignment on, with mixer phase ``theta`` (0 at assignment) and
+``kx = theta[31:22]``:
+
+* ``yr = sat16((xr*c(kx) + xi*s(kx) + 16384) >> 15)``
+* ``yi = sat16((xi*c(kx) - xr*s(kx) + 16384) >> 15)``
+* then ``theta = theta + FW``
+
+A three-stage CIC decimator by 64 follows, with 34-bit wrapping registers cleared at assignment.
+The integrators run on every sample (``I1 += y``, ``I2 += I1``, ``I3 += I2``). On every sample with
+``s mod 64 == 63`` (the decimation strobe), after the integrators have taken it, the combs run
+(``C1 = I3 - I3'``, ``C2 = C1 - C1'``, ``C3 = C2 - C2'``, each primed value being the previous
+strobe's) and the decimated sample is ``z = (C3 + 2^17) >> 18`` on each of I and Q. Its time stamp
+is the ``time_count`` of sample ``s``. The decimated rate is 3.2 kS/s, eight samples per bit.
+
+Preamble buffer
+---------------
+
+Every decimated sample is written into the lane's 512x32 buffer as ``{zr, zi}`` at the write
+pointer, which then advances modulo 512. The fill count, cleared at assignment, counts the writes
+and saturates at 512. The buffer therefore holds the newest ``fill`` samples of the current burst.
+
+Carrier loop
+------------
+
+The loop runs on decimated samples with loop phase ``phi``, base frequency word ``FWp``, integrator
+``integ`` and gains ``KP`` and ``KI`` (``PLL_GAINS``). For sample ``z``, with ``kp = phi[31:22]``:
+
+* ``ur = sat16((zr*c(kp) + zi*s(kp) + 16384) >> 15)``
+* ``ui = sat16((zi*c(kp) - zr*s(kp) + 16384) >> 15)``
+* phase error ``e = ui``
+* ``integ = sat32(integ + (e << KI))``
+* correction ``corr = ((e << KP) + integ) mod 2^32``
+
+The phase advances by ``FWp`` for every sample that enters the loop, and each correction is added
+to the phase exactly once, when it arrives. Live samples arrive far apart, so the correction from
+sample ``n`` is in the phase of sample ``n+1``. In a replay the buffer delivers one sample per
+cycle and the loop has six samples in flight: the correction from replayed sample ``n`` first
+reaches replayed sample ``n+6``. The first live sample after a replay enters the loop only after
+every correction of the replay has been added. Written as a rule, the phase of each sample is the
+previous sample's phase plus ``FWp`` plus every correction added since the previous sample entered.
+A loop clear sets ``phi``, ``integ`` and the corrections in flight to zero.
+
+The lock count rises by 1 (to at most 63) on each sample with ``ur > 0`` and falls by 4 (to at
+least 0) otherwise; the lane is locked while it is 48 or more. The loop clear also clears it.
+
+Replay
+------
+
+A collision command sets ``FWp = ((F8ref - F8) << 25) mod 2^32``, clears the loop and replays the
+buffer: the ``fill`` newest samples, oldest first, one per cycle, through the loop alone. A
+``REPLAY`` register write does the same with ``FWp`` unchanged. A decimated sample that arrives
+during a replay is kept in a holding register and written to the buffer after the last replay read
+has been issued, so the replay reads only samples that were in the buffer when it began. It is then
+processed live. Bit sync, frame sync, message bits, time of arrival and the time-out count take
+live samples alone, so a replay never feeds them a sample twice and keeps the burst's frame
+position. Re-acquisition, from the command to the lane being ready for live samples, takes at most
+512 reads, the loop's drain and the held sample's write, within 700 cycles; ``REACQ`` reports it.
+
+Bit sync
+--------
+
+For every live sample ``n`` the lane keeps the last eight values ``v = ui`` (zero before eight
+have arrived) and the amplitude average ``rav = rav + ((ur - rav) >> 4)`` (16 bits, zero at
+assignment). The bit correlation is ``cb[n] = v[n-7] + v[n-6] + v[n-5] + v[n-4] - v[n-3] - v[n-2]
+- v[n-1] - v[n]``. A bit one is +1.1 rad for its first half and -1.1 rad for its second half, a bit
+zero the reverse, so ``cb`` peaks on the last sample of a one.
+
+Until bit sync is found, each phase ``p = n mod 8`` has a count: on sample ``n`` it rises by one
+(to at most 15) when ``rav > 0`` and ``cb[n] >= 10*rav``, and is cleared otherwise. Bit sync is
+found when a count reaches 12, and ``p`` becomes the bit phase.
+
+Frame sync and message
+----------------------
+
+After bit sync every sample with ``n mod 8 == p`` decides a bit, ``b = (cb[n] > 0)``. The last nine
+decided bits are compared with the frame-sync patterns ``000101111`` (normal) and ``011010000``
+(self-test), first bit first. When one matches, the frame is found: the time of arrival is the time
+stamp of sample ``n``, and the measured frequency is
+``FREQ = (FW + ((FWp + integ) mod 2^32 as signed) >> 6) mod 2^32``. Where no pattern has matched 24
+bits after bit sync, the lane goes back to the bit-sync search. The first bit after the frame sync
+(message bit 25) is the format flag: 1 gives a long message of 120 bits (bits 25 to 144), 0 a short
+one of 88 bits (bits 25 to 112). When the last bit is decided the message passes to the lane's
+output register and the lane ends and is free.
+
+A lane that has not found its frame 1,024 live decimated samples after its assignment ends by
+time-out and sends nothing. Every end is reported to the scheduler with the lane's bin.
+
+Output register
+---------------
+
+The output register holds one finished message until the BCH decoder takes it. A message that
+finishes while the register is still full is dropped and counted in ``RECORDS``.
+
+BCH decoder
+===========
+
+The decoder serves the lanes' output registers round robin and corrects each message:
+
+* PDF-1: message bits 25 to 106 form a BCH(82,61) codeword, bit 25 as the coefficient of x^81.
+  The generator is x^21 + x^18 + x^17 + x^15 + x^14 + x^12 + x^11 + x^8 + x^7 + x^6 + x^5 + x + 1.
+  Up to three errors are corrected.
+* PDF-2, long messages only: bits 107 to 144 form a BCH(38,26) codeword, bit 107 as the
+  coefficient of x^37, with generator x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1. Up to two errors are
+  corrected.
+
+Both are shortened narrow-sense binary BCH codes, and the decoder is a bounded-distance decoder:
+where a codeword lies within ``t`` of the received word it is returned with its error count, and
+otherwise the word is passed unchanged and marked uncorrectable (count 7). Bits 107 to 112 of a
+short message are not protected.
+
+Records
+=======
+
+A record is four 64-bit words, built by the decoder and queued in the record output, which holds
+two records. The format is given in the interface document.
