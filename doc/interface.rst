@@ -4,8 +4,9 @@ Otranto-SARP interface
 
 This document specifies what is seen at the ports and registers of ``otranto``. The function
 behind them is specified in the Otranto-SARP beacon processor specification. The parameter
-``LANES`` (4 to 10) sets the number of demodulator lanes; ``K = 2*LANES + 1`` is the number of scan
-chains.
+``LANES`` sets the number of demodulator lanes. It is 4 in this design (see the sizing section of
+the specification), and ``K = 3*LANES + 2`` is the number of scan chains, 14, with about 1,000
+flip-flops each.
 
 Ports
 =====
@@ -235,7 +236,8 @@ Registers
 =========
 
 Addresses are in hexadecimal. Reset values apply after a core reset. Writes to read-only
-registers and to unused addresses are ignored; reads of unused addresses return zero.
+registers and to unused addresses are ignored. Reads of unused addresses, of write-only registers
+and of ``LANE_STATUS`` beyond the last lane return zero.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +256,15 @@ registers and to unused addresses are ignored; reads of unused addresses return 
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``enable``; bit 1 ``twiddle_loaded``
+     - bit 0 ``enable``; bit 1 ``twiddle_loaded`` (a 0 clears it; a 1 sets it only when the
+       twiddle pointer is 256 and leaves it unchanged otherwise)
    * - 02
      - ``STATUS``
      - R
      - 0
      - bit 0 ``twiddle_loaded``, bit 1 ``sweep_done``, bit 2 ``fft_late``, bit 3 ``sched_late``,
-       bit 4 ``cand_overflow``, bit 5 ``table_overflow``, bit 6 ``core_enabled``, bits 25:16 lanes busy
+       bit 4 ``cand_overflow``, bit 5 ``table_overflow``, bit 6 ``enable``, bits 25:16 lanes busy;
+       bits 2 to 5 hold until a core reset
    * - 03
      - ``TW_PTR``
      - RW
@@ -275,12 +279,13 @@ registers and to unused addresses are ignored; reads of unused addresses return 
      - ``FRAME_PERIOD``
      - RW
      - 1088
-     - bits 12:0, frame period in samples, 1,024 to 8,191; written only while ``enable`` is 0
+     - bits 12:0, frame period in samples, 1,024 to 8,191; a write while ``enable`` is 1 or of a
+       value below 1,024 is ignored
    * - 06
      - ``DET_FRAMES``
      - RW
      - 4
-     - bits 3:0, frames per search
+     - bits 3:0, frames per search; a write while ``enable`` is 1 is ignored
    * - 07
      - ``DET_THRESHOLD``
      - RW
@@ -356,7 +361,9 @@ to ``CONTROL.twiddle_loaded`` takes effect only when the pointer is 256, which i
 after 256 writes since the last core reset or ``TW_PTR`` write, so a table with missing words is
 never marked loaded. The channelizer starts no transform while ``twiddle_loaded`` is 0. A
 ``TW_DATA`` write that meets a transform in progress waits until the transform ends, so a table
-write and a twiddle read never meet.
+write and a twiddle read never meet. Such a write holds the crossing for up to one transform
+(about 2,350 ``ring_clk`` cycles), and frames that arrive meanwhile can be dropped at the queue,
+so the table is loaded while ``enable`` is 0.
 
 Where requests meet
 ===================
@@ -405,8 +412,9 @@ Core reset alone (``rst_n``)
 * No sample is accepted until ``enable`` is set again.
 * The core reset also clears the crossing on the ring side, through a synchronizer into
   ``ring_clk``: the request and acknowledge toggles return to zero on both sides and the queue is
-  emptied. Frames taken while the core is in reset are discarded. The ring keeps forwarding
-  frames.
+  emptied. Frames whose command byte arrives while the ring side sees the core in reset are
+  discarded and not counted as drops. The ring keeps forwarding frames, with their hop counts
+  decremented, and a read among them still carries ``RD_DATA``.
 
 Ring reset alone (``ring_rst_n``)
 ---------------------------------

@@ -56,8 +56,9 @@ Frame ``k`` holds samples ``s = k*P .. k*P+1023``, where ``P`` is ``FRAME_PERIOD
 transformed only if, at its first sample, the twiddle table is loaded (``CONTROL.twiddle_loaded``),
 the detector has finished its memory sweep, and the channelizer has finished the previous frame.
 Otherwise the frame is skipped and ``STATUS.fft_late`` is set where the channelizer was still busy.
-A transform and its unload take at most 12,000 cycles, so at the testbench's 16-cycle spacing
-``P`` must be at least 1,024 + 750. The default of 1,088 serves the nominal rate.
+A transform and its unload take 11,354 cycles from the frame's last sample, so at the
+testbench's 16-cycle spacing ``P`` must be at least 1,733. The default of 1,088 serves the
+nominal rate. A taken frame ends after its own 1,024 samples.
 
 Transform
 ---------
@@ -96,7 +97,8 @@ Accumulation
 The 512x64 power memory holds the accumulator ``A[m]`` of bin ``m`` in word ``m >> 1``, bits
 ``[31:0]`` for even ``m`` and ``[63:32]`` for odd ``m``. Each transformed frame adds its powers:
 ``A[m] = usat32(A[m] + Pw[m])``. After ``F`` transformed frames (``DET_FRAMES``, 0 is taken as 1)
-the detector runs a search and the accumulators start again from zero.
+the detector runs a search, which clears each accumulator after reading it, so the next group
+starts from zero. The search ends 1,040 cycles after the group's last power pair.
 
 Search
 ------
@@ -131,7 +133,10 @@ bus, the scheduler takes a snapshot of the lanes: each lane's busy bit and assig
 end event (record or time-out, with its bin) since the previous snapshot. The snapshot reflects
 every sample before ``k*P + 1023``. The scheduler then decides its commands from the snapshot and
 the search's candidates, and the lanes carry them out on sample ``(k+1)*P``, before they process it.
-A decision that is not ready by then is discarded and ``STATUS.sched_late`` is set.
+A decision that is not ready by then still updates the carrier table, but its commands are
+discarded and ``STATUS.sched_late`` is set. Only lanes that were busy at the snapshot can collide,
+and where the lowest lane in capture range already has a collision in this search the candidate
+causes none. Ties on ``C`` go to the lowest ``m``.
 
 Masks and capture range
 -----------------------
@@ -145,14 +150,19 @@ Carrier table
 -------------
 
 The scheduler remembers up to 16 carriers in a table. An entry is either barred (its lane ended
-by record or time-out) or pending (no lane was free for it). A candidate matches an entry when
-``|d| <= 1``. An entry that no candidate of a search matches is removed after that search. When the
-table is full a new entry is dropped and ``STATUS.table_overflow`` is set.
+by record or time-out) or pending (no lane was free for it). A candidate matches a barred entry
+when ``|d| <= 3``, the width of a lane's mask, because the end of a burst still shows its
+modulation lines in the next search. It matches a pending entry when ``|d| <= 1``. An entry that
+no candidate of a search matches is removed after that search, every candidate of the search
+counting, masked ones included. When the table is full a new entry is dropped and
+``STATUS.table_overflow`` is set. An end event bars the first entry that it matches, which keeps
+its bin.
 
 Decision
 --------
 
-1. Each end event in the snapshot enters the table as barred, or turns the matching entry barred.
+1. Each end event in the snapshot, in ascending lane order, enters the table as barred, or turns
+   the first entry that it matches barred.
 2. Candidates are taken in ascending ``m``:
 
    a. A candidate in a busy lane's mask belongs to the lowest such lane and is passed over. Lanes
@@ -221,14 +231,24 @@ every correction of the replay has been added. Written as a rule, the phase of e
 previous sample's phase plus ``FWp`` plus every correction added since the previous sample entered.
 A loop clear sets ``phi``, ``integ`` and the corrections in flight to zero.
 
-The lock count rises by 1 (to at most 63) on each sample with ``ur > 0`` and falls by 4 (to at
-least 0) otherwise; the lane is locked while it is 48 or more. The loop clear also clears it.
+The lock count rises by 1 (to at most 63) on each sample that enters the loop, replayed ones
+included, with ``ur > 0``, and falls by 4 (to at least 0) otherwise. The lane is locked while it
+is 48 or more. The loop clear also clears it. The first sample after a loop clear uses phase 0.
+
+The loop gains are fixed shifts, so the loop bandwidth follows the carrier's amplitude. With the
+default ``KP = 14`` and ``KI = 8`` the loop is stable with the replay delay for decimated carrier
+amplitudes from 2,000 to 11,000 counts (the model's loop-gain check); ``PLL_GAINS`` adapts it to
+other input levels.
 
 Replay
 ------
 
-A collision command sets ``FWp = ((F8ref - F8) << 25) mod 2^32``, clears the loop and replays the
-buffer: the ``fill`` newest samples, oldest first, one per cycle, through the loop alone. A
+A collision command sets the loop's base frequency and then clears the loop and replays the
+buffer. Before bit sync the base frequency is taken from the scheduler,
+``FWp = ((F8ref - F8) << 25) mod 2^32``. While bit sync is held, and after the frame has been
+found, it is the loop's own estimate, ``FWp = (FWp + integ) mod 2^32``, because the refined frequency of a modulated carrier
+can come from a neighbouring bin's line and be a bin off. The command then replays the
+``fill`` newest samples, oldest first, one per cycle, through the loop alone. A
 ``REPLAY`` register write does the same with ``FWp`` unchanged. A decimated sample that arrives
 during a replay is kept in a holding register and written to the buffer after the last replay read
 has been issued, so the replay reads only samples that were in the buffer when it began. It is then
@@ -247,24 +267,28 @@ assignment). The bit correlation is ``cb[n] = v[n-7] + v[n-6] + v[n-5] + v[n-4] 
 zero the reverse, so ``cb`` peaks on the last sample of a one.
 
 Until bit sync is found, each phase ``p = n mod 8`` has a count: on sample ``n`` it rises by one
-(to at most 15) when ``rav > 0`` and ``cb[n] >= 10*rav``, and is cleared otherwise. Bit sync is
-found when a count reaches 12, and ``p`` becomes the bit phase.
+(to at most 15) when ``rav > 0`` and ``cb[n] >= 10*rav``, and is cleared otherwise. Both ``rav``
+and the last eight values include sample ``n`` before the comparison. Bit sync is found when a
+count reaches 8, and ``p`` becomes the bit phase. Every count is then cleared, and the sample that
+found bit sync decides no bit.
 
 Frame sync and message
 ----------------------
 
-After bit sync every sample with ``n mod 8 == p`` decides a bit, ``b = (cb[n] > 0)``. The last nine
-decided bits are compared with the frame-sync patterns ``000101111`` (normal) and ``011010000``
+After bit sync every sample with ``n mod 8 == p`` decides a bit, ``b = (cb[n] > 0)``. Once nine
+bits have been decided, the last nine are compared with the frame-sync patterns ``000101111`` (normal) and ``011010000``
 (self-test), first bit first. When one matches, the frame is found: the time of arrival is the time
-stamp of sample ``n``, and the measured frequency is
+stamp of sample ``n``, and the measured frequency, taken from the loop after sample ``n`` has
+been processed, is
 ``FREQ = (FW + ((FWp + integ) mod 2^32 as signed) >> 6) mod 2^32``. Where no pattern has matched 24
 bits after bit sync, the lane goes back to the bit-sync search. The first bit after the frame sync
 (message bit 25) is the format flag: 1 gives a long message of 120 bits (bits 25 to 144), 0 a short
 one of 88 bits (bits 25 to 112). When the last bit is decided the message passes to the lane's
 output register and the lane ends and is free.
 
-A lane that has not found its frame 1,024 live decimated samples after its assignment ends by
-time-out and sends nothing. Every end is reported to the scheduler with the lane's bin.
+A lane that has not found its frame by its 1,024th live decimated sample after assignment ends by
+time-out and sends nothing. The 1,024th sample can still find the frame. The locked flag of the
+record is the lock count's state after sample ``n``. Every end is reported to the scheduler with the lane's bin.
 
 Output register
 ---------------

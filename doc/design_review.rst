@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it. Each fault below is one that a failing case showed. The table gives the fix that
+the specification adopted and the testbench run or flow run that covers it. Rows R1 to R6 come from
+a second reading of the plan, made after the design had started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - TopVia1 needs a 0.62 um Metal5 landing that fits only on the middle free track; rails repeat
+       every nine tracks, so centred via stacks leave one supply net unconnected or break the track
+       reservation.
+     - high
+     - The grid script draws its own stacks: Via1 to Via3 on the rail, a Metal4 jog to the nearest
+       middle track, then Via4 and TopVia1.
+     - Power grid stage with check_power_grid on VDD and VSS and the count of shapes on reserved
+       tracks; DRC with a Metal5 wire on every reserved track (routed block).
+   * - DR-2
+     - The tree builder routes its upper-level clock nets from Metal2 up, so a rule applied to the
+       scripted trunk alone leaves about 300 non-leaf clock nets below Metal4.
+     - high
+     - Every clock net that drives a clock buffer, inverter or gate is found by query after the
+       tree is built and held to Metal4 and Metal5; the compliance script counts the same set.
+     - Compliance report on the routed block, with the non-leaf net count checked against the
+       tree's buffer count.
+   * - DR-3
+     - A spine from the southwest corner clocks the west units about 2 ns before the east lanes,
+       over the 0.6 ns skew limit and the port-register window.
+     - high
+     - A trunk to a central tap point and balanced branches to every region, SRAM clock pins
+       balanced with their flip-flops.
+     - Latency report at every branch tap, the insertion and skew script, and the sign-off slack
+       and clocks checks on the routed block.
+   * - DR-4
+     - A fixed one-third split puts the lanes at 71% utilization before padding and repairs.
+     - high
+     - Regions are sized from their synthesized contents, and the detector's wide macros move to
+       the north and south edges at the region boundary.
+     - Placement run reporting utilization per region and global-route overflow.
+   * - DR-5
+     - With 12,000-cell lanes the sizing rule picks six lanes while the goal asks for eight; with
+       7,800-cell lanes it picks ten, whose buffers do not fit the edges.
+     - high
+     - The concurrent-bursts goal equals ``LANES``; the floorplan is derived from ``LANES`` and
+       fails when a macro row does not fit.
+     - Floorplan script at ``LANES`` 6, 8 and 10 with the fit check seen to fail.
+   * - DR-6
+     - At 16-cycle spacing a live decimated sample meets about half of all replays, and is lost or
+       enters the replay out of order.
+     - high
+     - A holding register keeps the sample, which is written after the last replay read and then
+       processed live (see R4 for why the write follows the reads).
+     - Testbench run ``replay`` (replays at every offset from the decimation strobe) and the lane's
+       assertion that no decimated sample is lost or written twice.
+   * - DR-7
+     - A replay of a partly filled buffer runs another burst's or unknown samples through the loop.
+     - high
+     - A fill count per lane, cleared at assignment and saturating at 512, limits the replay.
+     - Testbench run ``collide`` (collisions at about 10, 50, 150 and 170 ms after assignment on a
+       lane that held another carrier) and the four-state simulation after power-up.
+   * - DR-8
+     - A reset synchronizer loaded with 0 during shift clears its whole domain.
+     - high
+     - The reset wrapper passes the reset pin straight to the flip-flops in test mode.
+     - Scan shift simulation through every chain with patterns 0101 and all zeros.
+   * - DR-9
+     - SRAM contents are unknown after power-up and survive a core reset; the FFT can start before
+       the twiddle table is loaded.
+     - medium
+     - The detector sweeps its memories after every core reset; no transform starts until the
+       twiddle-loaded bit is set.
+     - Testbench run ``registers`` (sweep after reset) and the four-state simulation with the
+       twiddle load delayed.
+   * - DR-10
+     - A core reset cuts a record in flight, and the consumer joins it to the next one.
+     - medium
+     - Word 0 of every record carries a marker and the word count.
+     - Testbench run ``records`` (core reset at each word of a held record).
+   * - DR-11
+     - A lane's own bit-sync modulation lines are taken for new carriers, causing false collisions
+       or phantom assignments.
+     - high
+     - Candidates in a busy lane's mask (carrier bin, neighbours and the lines two bins away) belong
+       to that lane.
+     - Testbench run ``bitsync`` (bin centre and half-bin offset) and the workload.
+   * - DR-12
+     - A four-phase crossing cannot keep up with back-to-back twiddle-load frames.
+     - medium
+     - A two-phase handshake with a four-entry ring-side queue.
+     - Testbench run ``twiddle`` (256 frames back to back, then a tone checked bit-exactly).
+   * - DR-13
+     - The plan's cycle table gives a replay delay of six samples, not eight.
+     - medium
+     - The specification states six samples in replay and one live, and the model follows it.
+     - The lane's loop-delay assertion and the model's replay phase-step test.
+   * - R1
+     - A collision late in a burst replays message samples; restarting bit and frame sync loses the
+       frame, continuing puts bits in twice, and the buffer holds no time stamps.
+     - high
+     - Bit sync, frame sync, message bits, time of arrival and the time-out take live samples
+       alone; a replay re-acquires the carrier loop only.
+     - Testbench run ``late`` (collisions near decimated samples 900 and 1,300).
+   * - R2
+     - A new beacon that collides with a busy lane is not said to get its own lane, and is reported
+       again at every search.
+     - high
+     - A colliding candidate is also assigned to a free lane; a candidate with no free lane is
+       remembered as pending, so its collision is reported once.
+     - Testbench runs ``collide`` and ``workload``.
+   * - R3
+     - Resetting one domain alone leaves the two toggles of the handshake unequal, and the core
+       repeats or invents a write.
+     - high
+     - Either reset clears the handshake on both sides through synchronizers, and a pending access
+       is discarded.
+     - Testbench run ``resets`` (either reset in each cycle of a transfer, after odd and even
+       numbers of writes).
+   * - R4
+     - With the stall scheme a sample that arrives before the first replay read overwrites the
+       oldest sample, which the replay then reads in its place.
+     - high
+     - The held sample is written after the last replay read has been issued; the replay does not
+       stall.
+     - Testbench run ``replay`` and the lane's assertion.
+   * - R5
+     - A core reset during the twiddle load loses words, yet the final frame can still set the
+       loaded bit.
+     - medium
+     - The loaded bit can be set only once 256 words have been written since the last core reset
+       or pointer write; writes sent during a core reset are discarded.
+     - Testbench run ``registers``.
+   * - R6
+     - A steady unmodulated carrier holds a lane for ever, and is reassigned at once if the lane
+       simply times out.
+     - high
+     - A lane with no frame 1,024 decimated samples after assignment ends; its carrier is barred
+       until it leaves the candidate list.
+     - Testbench run ``collide``.

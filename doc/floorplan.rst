@@ -1,0 +1,179 @@
+==================
+Otranto floorplan
+==================
+
+The block ``otranto`` is one flat level with 13 SRAM macros: the channelizer's two 512x32 banks and
+256x32 twiddle table, the detector's 512x64 power memory and 64x64 candidate memory, and one
+512x32 buffer in each of the ``LANES`` lanes. The floorplan script derives the outline, the macro
+rows and the placement regions from the synthesized netlist and ``LANES``, so the same script serves
+every lane count from 4 to 10 and stops when the macros cannot fit.
+
+Outline
+=======
+
+The core holds the standard cells and the macros at 62% utilization, without padding, as a 1.5 to
+1 rectangle with the long side east-west. The cell area is read from the synthesized netlist with
+every flip-flop counted at the area of its scan equivalent, because the scan swap follows the
+floorplan and the outline is meant for the scan netlist.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.62}, \qquad
+   W = \sqrt{1.5 \, A_{core}}, \qquad H = A_{core} / W
+
+W is rounded up to the 0.48 um site and H to the 3.78 um row. The core starts at (10.08, 11.34) um
+in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and of the site or row,
+so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
+pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
+
+With the first synthesis of the full RTL at ``LANES`` = 8 (218,656 cells, 22,728 flip-flops) the
+figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells with scan flip-flops
+     - 3.266 mm2
+   * - macros
+     - 1.047 mm2
+   * - core
+     - 3230.88 x 2154.60 um (6.961 mm2)
+   * - die
+     - 3251.04 x 2177.28 um (7.078 mm2)
+
+The die of that netlist is 1.1% over the 7 mm2 outline limit, so the synthesized area must come
+down or ``LANES`` must be reduced before the outline is frozen.
+
+Macro rows
+==========
+
+Every macro keeps a halo of 40 um in which no standard cell is placed, and two macros in a row are
+one halo apart. No SRAM is rotated: their supply pins run upright on Metal4 and are crossed by
+horizontal Metal5 straps. Their signal pins lie on the bottom edge, so a macro on the north edge is
+placed at R0 with its pins facing south and a macro on the south edge at MX with its pins facing
+north.
+
+The north row holds the power memory and the lane buffers of lanes 0 to ceil(``LANES``/2) - 1. The
+south row holds the candidate memory and the buffers of the remaining lanes. Each row starts 80 um
+from the west end of the core, which keeps the southwest corner free for the clock entry and leaves
+the northwest corner for the ring pins. The detector macro is placed as near to the region boundary
+as the lane buffers allow, and each buffer as near to the centre of its lane column. A row of n
+lane buffers needs
+
+.. math::
+
+   L_{row} = 80 + 784.48 + n \, (416.64 + 40) \ \mathrm{um}
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - buffers in the north row
+     - row length (um)
+   * - 4
+     - 2
+     - 1777.8
+   * - 6
+     - 3
+     - 2234.4
+   * - 8
+     - 4
+     - 2691.0
+   * - 10
+     - 5
+     - 3147.7
+
+The floorplan script stops with ``FIT FAILED`` and a non-zero exit when a row is longer than the
+core. It also stops when the channelizer column does not fit the west region or leaves too little of
+the west edge for its pins.
+
+The channelizer's memories stand in a column on the west edge below the power memory, 80 um under
+it: bank 0 at R0, then the channelizer logic, bank 1 at MX with its pins facing bank 0, and the
+twiddle table at R0 two halos below bank 1. The gap between the banks is the channelizer's cell
+area at 62% over the width of the west region, and at least two halos.
+
+Regions
+=======
+
+The west region holds the input stage, the channelizer, the detector and the ring interface. The
+east region holds the lanes and the band between the lane rows. Its boundary is found by bisection
+so that both regions come out equally full, counting the free area outside macros and halos. The
+boundary cannot move west of the channelizer column (416.64 um plus a halo).
+
+The band carries the lane bus, the scheduler, the BCH decoder and the record output. Its height is
+the area of those units at 62% over the width of the east region, and at least 80 um, centred on
+the middle of the core. The lanes stand in ceil(``LANES``/2) columns above the band and the rest
+below it. The columns of each row are cut so that they hold equal free area, which compensates for
+the detector macros that reach into the first column.
+
+Cells are assigned to their unit by instance name. A cell without a unit name takes the unit of the
+nearest named cell through the netlist, skipping nets with more than 40 pins.
+
+Placement uses the regions as guides. A first global placement fences each lane into its column,
+the west units into the west region, the scheduler into the west end of the band and the decoder
+and record output into its east end. The fences are then removed and a second global placement
+starts from that result, so the units stay near their macros without a hard boundary. The
+placement report gives the utilization of each region and the share of each unit's cells that
+ended inside it.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``clk``
+     - west, 20 um above the southwest corner
+     - Metal3
+   * - ``rst_n``, ``smp_valid``, ``smp_i``, ``smp_q``, ``time_count``
+     - west, between the corner and the channelizer column
+     - Metal3
+   * - ``rec_valid``, ``rec_data``, ``rec_last``, ``rec_ready``
+     - east, between the lane buffers
+     - Metal3
+   * - ``ring_in``, ``ring_in_frame``, ``ring_out``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``
+     - north, west of the power memory
+     - Metal2
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south, west of the candidate memory
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - TopMetal1 straps over the whole core
+     - TopMetal1
+
+Power grid
+==========
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the
+block's supply pins. One Metal5 track in four, counted from the die origin, is reserved and carries
+no shape. The Metal5 straps are 0.96 um wide on the middle free track between two reserved tracks,
+one pair every 30.24 um (72 tracks), which crosses the VDD! part of every SRAM (38.8 um tall) at
+least once. TopMetal1 straps are 2.2 um wide, one pair every 75.6 um.
+
+Rails repeat every nine tracks, so the rails of one net lie next to a reserved track and those of
+the other net alternate between a reserved track and a middle track. Each rail therefore reaches a
+TopMetal1 strap of its net through its own stack: Via1 to Via3 on the rail, a Metal4 jog to the
+nearest middle track, then Via4 and TopVia1. Each Metal5 strap sits on a middle track that only
+its own net's stacks land on. Row pieces too short to be crossed by a TopMetal1 strap of each net
+(77.8 um) are removed from the floorplan.
+
+Checks
+======
+
+The check script reads the placed database and fails when one of these targets is missed:
+
+* core ratio 1.5 within 0.03, die at most 7 mm2;
+* starting utilization from the scan netlist within one point of 62%;
+* every macro fixed, at R0 or MX, north-edge macros at R0, south-edge macros at MX, lane buffers on
+  an edge, macros a halo apart and none in the southwest corner;
+* every cell placed and none inside a macro halo;
+* every port on its edge and layer as in the table above;
+* signal layers ending at Metal5, clock trunks on Metal4 and Metal5, no signal wire above Metal5;
+* one obstruction for each reserved Metal5 track and no shape on any of them;
+* every flip-flop a scan flip-flop with its enable on the ``scan_en`` tree;
+* no padded cell touching a neighbour.
