@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full block. Timing is at the slow corner with the
+``func`` constraints, 5% derates and 235 ps setup uncertainty; placement figures use estimated
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - :doc:`01 <01_trial_synthesis>`
+     - af64608
+     - 8
+     - placement
+     - -1.896
+     - -364.4
+     - -0.59
+     - not run
+     - not run
+     - 3.27

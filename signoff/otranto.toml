@@ -1,0 +1,56 @@
+include = "signoff/otranto.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/otranto/synth/otranto.v"
+def = "build/otranto/final.def"
+gds = "build/otranto/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/otranto_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/otranto_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through two-flip-flop synchronizers, in its own clock and in the other one"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the flip-flops directly, so that shifting zeros through a synchronizer cannot clear its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_crossing.request", "u_ring.u_crossing.acknowledge"]
+reason = "the request and acknowledge toggles of the two-phase handshake between the ring and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_queue.slot*", "u_ring.u_crossing.read_value*"]
+reason = "the queue head and the read value are held stable while their toggle is pending, and are taken under the synchronized toggle"
