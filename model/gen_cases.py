@@ -1,0 +1,604 @@
+import argparse
+import os
+import random
+import sys
+import time
+
+import numpy as np
+
+import beacon
+import otranto_model as om
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+LANES = 4
+SPACING = 16
+FRAME_PERIOD = 2100
+DET_FRAMES = 4
+THRESHOLD = 0x01000000
+CAPTURE = 8
+PLL_GAINS = 0x0E08
+T0 = 0x5A_0000_0000 + 0x1234_5000
+GROUP = DET_FRAMES * FRAME_PERIOD
+NOISE = 300
+TAIL = 64
+READ_DELAY = 3600
+READ_WINDOW = 160
+
+WRITE = 0x40
+READ = 0x80
+CONTROL_ENABLE = 0x3
+
+
+def snapshot_sample(group):
+    return group * GROUP + (DET_FRAMES - 1) * FRAME_PERIOD + 1023
+
+
+def apply_sample(group):
+    return (group + 1) * GROUP
+
+
+def report_group(sample):
+    """group whose snapshot first reports a lane end at sample"""
+    return (sample - snapshot_sample(0)) // GROUP + 1
+
+
+def burst_samples(long_message):
+    return beacon.PREAMBLE_SAMPLES + (144 if long_message else 112) * beacon.BIT_SAMPLES
+
+
+class Emitter:
+    def __init__(self, name, start, m, eighths, amplitude, kind="beacon", long_message=True,
+                 self_test=False, errors1=0, errors2=0, length=0, uncorrectable1=False,
+                 uncorrectable2=False):
+        self.name = name
+        self.start = start
+        self.m = m % 1024
+        self.eighths = eighths
+        self.amplitude = amplitude
+        self.kind = kind
+        self.long_message = long_message
+        self.self_test = self_test
+        self.errors1 = errors1
+        self.errors2 = errors2
+        self.uncorrectable1 = uncorrectable1
+        self.uncorrectable2 = uncorrectable2
+        self.length = length
+
+    @property
+    def f8(self):
+        return (8 * self.m + self.eighths) % 8192
+
+    def describe(self):
+        if self.kind == "carrier":
+            return "%s carrier bin %d%+d/8 amp %d samples %d..%d" % (
+                self.name, self.m, self.eighths, self.amplitude, self.start, self.start + self.length)
+        return "%s beacon bin %d%+d/8 amp %d %s %s pdf1 %s pdf2 %s start %d" % (
+            self.name, self.m, self.eighths, self.amplitude, "long" if self.long_message else "short",
+            "self-test" if self.self_test else "normal",
+            "7" if self.uncorrectable1 else self.errors1,
+            "7" if self.uncorrectable2 else self.errors2, self.start)
+
+
+def uncorrectable_positions(rng, code, bits, first, count):
+    """error positions (1-based bit numbers) that the bounded-distance decoder flags"""
+    word = om.bits_to_int(bits[first - 1:first - 1 + code.length])
+    while True:
+        positions = sorted(rng.sample(range(max(first, 26), first + code.length), count))
+        received = word
+        for p in positions:
+            received ^= 1 << (code.length - 1 - (p - first))
+        if code.decode(received)[1] == 7:
+            return positions
+
+
+def build_signal(n, emitters, seed):
+    rng = random.Random(seed)
+    signal = np.zeros(n, dtype=complex)
+    for e in emitters:
+        phase = rng.uniform(0, 2 * np.pi)
+        frequency = beacon.bin_frequency(e.m if e.m < 512 else e.m - 1024, e.eighths)
+        if e.kind == "carrier":
+            beacon.add_carrier(signal, e.start, e.length, frequency, e.amplitude, phase)
+            continue
+        bits = beacon.message_bits(rng, e.long_message, e.self_test)
+        e.clean = bits
+        positions = []
+        if e.uncorrectable1:
+            positions += uncorrectable_positions(rng, om.BCH1, bits, 25, 4 + e.errors1)
+        elif e.errors1:
+            positions += rng.sample(range(26, 107), e.errors1)
+        if e.long_message:
+            if e.uncorrectable2:
+                positions += uncorrectable_positions(rng, om.BCH2, bits, 107, 3 + e.errors2)
+            elif e.errors2:
+                positions += rng.sample(range(107, 145), e.errors2)
+        e.sent = beacon.flip(bits, positions)
+        e.positions = sorted(positions)
+        beacon.add_beacon(signal, e.start, frequency, e.amplitude, e.sent, phase)
+    return beacon.quantize(signal, NOISE, seed + 1)
+
+
+def make_model(i, q):
+    return om.Otranto(i, q, t0=T0, lanes=LANES, frame_period=FRAME_PERIOD, det_frames=DET_FRAMES,
+                      threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS)
+
+
+def setup_entries():
+    return [
+        (0, WRITE, 0x05, FRAME_PERIOD, 0),
+        (0, WRITE, 0x06, DET_FRAMES, 0),
+        (0, WRITE, 0x07, THRESHOLD, 0),
+        (0, WRITE, 0x08, CAPTURE, 0),
+        (0, WRITE, 0x09, PLL_GAINS, 0),
+        (0, WRITE, 0x01, CONTROL_ENABLE, 0),
+    ]
+
+
+class CaseError(Exception):
+    pass
+
+
+def frame_sample(e):
+    return e.start + beacon.PREAMBLE_SAMPLES + 24 * beacon.BIT_SAMPLES
+
+
+def check_bursts(model, emitters, allow_extra=()):
+    """every beacon decodes as intended and every assignment belongs to an emitter"""
+    problems = []
+    bursts = model.bursts()
+    used = set()
+    for e in emitters:
+        if e.kind != "beacon":
+            continue
+        found = None
+        for index, b in enumerate(bursts):
+            if "record" not in b:
+                continue
+            toa = (b["record"][1] >> 24) - T0
+            if abs(toa - frame_sample(e)) < 256 and abs(om.bin_distance(b["bin"], e.m)) <= 1:
+                found = index
+        if found is None:
+            problems.append("%s has no record" % e.name)
+            continue
+        used.add(found)
+        b = bursts[found]
+        e.burst = b
+        want1 = 7 if e.uncorrectable1 else e.errors1
+        want2 = (7 if e.uncorrectable2 else e.errors2) if e.long_message else 0
+        if b["errors"] != (want1, want2):
+            problems.append("%s errors %s, intended %s" % (e.name, b["errors"], (want1, want2)))
+        corrected = om.correct_message(b["message"])[0]
+        intended = e.clean[24:] if want1 != 7 and want2 != 7 else None
+        if intended is not None and corrected != intended:
+            problems.append("%s message differs" % e.name)
+        if b["message"] != e.sent[24:]:
+            problems.append("%s received bits differ from the sent bits" % e.name)
+    for index, b in enumerate(bursts):
+        if index in used:
+            continue
+        owner = [e for e in emitters if e.kind == "carrier" and abs(om.bin_distance(b["bin"], e.m)) <= 1]
+        if "record" in b:
+            problems.append("unexpected record on lane %d bin %d" % (b["lane"], b["bin"]))
+        elif not owner and b["bin"] not in allow_extra:
+            problems.append("phantom assignment lane %d bin %d at %d" % (b["lane"], b["bin"], b["assigned"]))
+    if model.scheduler.notes:
+        problems.append("ambiguous scheduler situations: %s" % "; ".join(sorted(set(model.scheduler.notes))))
+    return problems
+
+
+def read_entries(model, reads, window=READ_WINDOW):
+    entries = []
+    for t, address, mask in reads:
+        first = model.probe_values[t][address]
+        last = model.probe_values[t + window][address]
+        unstable = first ^ last
+        if unstable & 1 and address >= 0x20:
+            raise CaseError("lane %d busy changes at read %d" % (address - 0x20, t))
+        keep = mask & ~unstable
+        entries.append((t, READ, address, first & keep, keep))
+    return entries
+
+
+def probe_times(reads, window=READ_WINDOW):
+    return [t for t, _, _ in reads] + [t + window for t, _, _ in reads]
+
+
+def lane_status_mask(model, t, lane):
+    value = model.probe_values[t][0x20 + lane]
+    if not value & 1:
+        return 0x1
+    return 0x1FFF000B if value & 8 else 0x1FFF000F
+
+
+def write_case(name, samples_i, samples_q, entries, records, meta_words):
+    folder = os.path.join(ROOT, name)
+    os.makedirs(folder, exist_ok=True)
+    meta = [len(samples_i), SPACING, (T0 >> 32) & 0xFF, T0 & 0xFFFFFFFF, len(entries), len(records)]
+    meta += list(meta_words) + [0] * (10 - len(meta_words))
+    with open(os.path.join(folder, "meta.hex"), "w") as f:
+        f.write("".join("%08x\n" % (w & 0xFFFFFFFF) for w in meta))
+    words = ((samples_i & 0xFFFF) << 16) | (samples_q & 0xFFFF)
+    with open(os.path.join(folder, "samples.hex"), "w") as f:
+        f.write("\n".join("%08x" % int(w) for w in words) + "\n")
+    with open(os.path.join(folder, "ring.hex"), "w") as f:
+        for at, command, address, data, mask in entries:
+            f.write("%08x%02x%02x%08x%08x\n" % (at, command, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+    with open(os.path.join(folder, "expected.hex"), "w") as f:
+        for record in records:
+            f.write("".join("%016x\n" % w for w in record))
+
+
+def write_twiddle():
+    with open(os.path.join(ROOT, "twiddle.hex"), "w") as f:
+        f.write("".join("%08x\n" % w for w in om.twiddle_words()))
+
+
+def summary(name, model, emitters, elapsed, extra=""):
+    n = len(model.xr)
+    print("== %s: %d samples (%d clk cycles), %d records, %.1f s" % (
+        name, n, n * SPACING, len(model.records), elapsed))
+    for e in emitters:
+        print("   " + e.describe())
+    for b in model.bursts():
+        line = "   lane %d bin %4d F8 %4d assigned %6d" % (b["lane"], b["bin"], b["F8"], b["assigned"])
+        if b["collisions"]:
+            line += " collisions %s" % ", ".join(
+                "%d ref %d (%s)" % (at, ref, source) for (at, ref), (source, _) in zip(b["collisions"], b["bases"]))
+        line += " replays %d" % len(b["replays_at"])
+        if "end" in b:
+            line += " %s at %d" % (b["end"], b["end_sample"])
+        else:
+            line += " busy at end of run"
+        if "record" in b:
+            line += " errors %s toa T0+%d freq %08x" % (b["errors"], (b["record"][1] >> 24) - T0,
+                                                       b["record"][0] & 0xFFFFFFFF)
+        print(line)
+    lines = barred_lines(model)
+    print("   most lanes busy: %d, candidates passed over as barred lines (|d| > 1): %s" % (
+        max_busy(model), ", ".join("%d by %d" % pair for pair in lines) or "none"))
+    if extra:
+        print("   " + extra)
+
+
+def max_busy(model):
+    best = 0
+    for t in range(0, len(model.xr), 1024):
+        count = sum(1 for b in model.bursts() if b["assigned"] <= t < b.get("end_sample", len(model.xr)))
+        best = max(best, count)
+    return best
+
+
+def barred_lines(model):
+    return [(m, bin_) for search in model.searches for m, bin_ in search["passed"]
+            if abs(om.bin_distance(m, bin_)) > 1]
+
+
+def pending_history(model, m):
+    """applies at which bin m is pending, and the collisions of the search that made it pending"""
+    held = [s for s in model.searches if (m, "pending") in s["table"]]
+    if not held:
+        return [], {}
+    return [s["apply"] for s in held], held[0]["collisions"]
+
+
+def all_busy_polls(model, interval=1024):
+    bursts = model.bursts()
+    polls = []
+    for t in range(0, len(model.xr), interval):
+        lanes = set(b["lane"] for b in bursts if b["assigned"] <= t < b.get("end_sample", len(model.xr)))
+        if len(lanes) == LANES:
+            polls.append(t)
+    return polls
+
+
+def last_record(model):
+    return max([b["end_sample"] for b in model.bursts() if "record" in b], default=len(model.xr) - TAIL)
+
+
+def span_of(emitters):
+    return max(e.start + burst_samples(e.long_message) for e in emitters if e.kind == "beacon") + GROUP
+
+
+def simulate(i, q, reads=(), replays=()):
+    model = make_model(i, q)
+    for lane, strobe in replays:
+        model.request_replay(lane, strobe)
+    model.run(probes=probe_times(reads))
+    return model
+
+
+def run_model(n, emitters, seed, reads=(), replays=()):
+    i, q = build_signal(n, emitters, seed)
+    return simulate(i, q, reads, replays), i, q
+
+
+def trimmed_length(emitters, seed):
+    """stream length that ends TAIL samples after the last record"""
+    model, i, q = run_model(span_of(emitters), emitters, seed)
+    return last_record(model) + TAIL, i, q
+
+
+def group_reads(n, addresses):
+    reads = []
+    for g in range(1, n // GROUP):
+        t = apply_sample(g) + READ_DELAY
+        if t + READ_WINDOW < n:
+            reads += [(t, address, mask) for address, mask in addresses]
+    return reads
+
+
+# workload
+
+def case_workload():
+    long_, short = True, False
+    emitters = [
+        Emitter("W0", 300, 100, 0, 6000, long_message=long_, errors1=1, uncorrectable2=True),
+        Emitter("W1", 700, -150, 4, 6000, long_message=long_, self_test=True, errors1=3, errors2=2),
+        Emitter("W2", 8700, 106, 3, 6000, long_message=short, self_test=True, errors1=2),
+        Emitter("W3", 9100, -142, 4, 5500, long_message=short, uncorrectable1=True),
+        Emitter("X0", 30000, 94, 0, 3500, kind="carrier", length=1 << 20),
+        Emitter("X1", 52000, -156, 0, 3500, kind="carrier", length=1 << 20),
+        Emitter("X2", 20000, 300, 0, 4000, kind="carrier", length=40000),
+    ]
+    n, i, q = trimmed_length(emitters, 11)
+    i, q = i[:n], q[:n]
+    model = simulate(i, q)
+    problems = check_bursts(model, emitters)
+    if max_busy(model) < LANES:
+        problems.append("never all lanes busy")
+    if not any(b["collisions"] for b in model.bursts()):
+        problems.append("no collision")
+    polls = all_busy_polls(model)
+    concurrent = [e.name for e in emitters if e.kind == "beacon" and hasattr(e, "burst")
+                  and any(e.burst["assigned"] <= t < e.burst["end_sample"] for t in polls)]
+    if len(concurrent) < LANES:
+        problems.append("only %d bursts decode while every lane is busy" % len(concurrent))
+    waiting = [e.name for e in emitters if e.kind == "carrier" and pending_history(model, e.m)[1]]
+    if not waiting:
+        problems.append("no carrier collides while every lane is busy")
+    extra = "bursts while every lane is busy: %s, pending with a collision: %s" % (
+        ", ".join(concurrent), ", ".join(waiting))
+    return model, i, q, emitters, [], problems, [15, 0, 1024, 700], extra
+
+
+# twiddle
+
+def case_twiddle():
+    emitters = [
+        Emitter("T0", 0, 100, 3, 6000, kind="carrier", length=1 << 20),
+        Emitter("T1", 0, -300, 4, 4500, kind="carrier", length=1 << 20),
+    ]
+    t = apply_sample(0) + READ_DELAY
+    reads = [(t, 0x0F, 0x7F), (t, 0x10, 0x1FFF), (t, 0x11, 0xFFFFFFFF)]
+    model, i, q = run_model(t + READ_WINDOW + 40, emitters, 21, reads)
+    entries = read_entries(model, reads)
+    problems = []
+    if entries[0][3] != 2:
+        problems.append("candidate count %d" % entries[0][3])
+    return model, i, q, emitters, entries, problems, [3]
+
+
+# bitsync
+
+def case_bitsync():
+    emitters = [
+        Emitter("C", 1000, 200, 0, 6000, long_message=True),
+        Emitter("H", 8700, -260, 4, 5000, long_message=False, self_test=True),
+    ]
+    probe, i, q = run_model(span_of(emitters), emitters, 31)
+    last = apply_sample(report_group(last_record(probe)))
+    n = last + READ_DELAY + READ_WINDOW + TAIL
+    i, q = i[:n], q[:n]
+    reads = group_reads(n, [(0x20 + lane, 0) for lane in range(LANES)] + [(0x0F, 0x7F)])
+    model = simulate(i, q, reads)
+    reads = [(t, a, lane_status_mask(model, t, a - 0x20) if a >= 0x20 else m) for t, a, m in reads]
+    entries = read_entries(model, reads)
+    problems = check_bursts(model, emitters)
+    if len(model.bursts()) != 2:
+        problems.append("%d assignments" % len(model.bursts()))
+    if any(b["replays_at"] for b in model.bursts()):
+        problems.append("replay in bitsync")
+    if not barred_lines(model):
+        problems.append("no modulation line of an ended burst reaches a search")
+    return model, i, q, emitters, entries, problems, [3]
+
+
+# collide
+
+def case_collide():
+    first = Emitter("A", 1000, 400, 0, 5000, kind="carrier", length=84000)
+    probe, _, _ = run_model(100000, [first], 41)
+    group = report_group(probe.bursts()[0]["end_sample"])
+    assign = apply_sample(group)
+    emitters = [first, Emitter("B", snapshot_sample(group) - 5500, 100, 0, 6000, long_message=False, errors1=1)]
+    offsets = [(2048, 4), (10240, -4), (29400, 8), (34816, -8)]
+    for index, (delay, bins) in enumerate(offsets):
+        emitters.append(Emitter("I%d" % (index + 1), assign + delay, 100 + bins, 0, 3500, kind="carrier",
+                                length=1 << 20))
+    n, i, q = trimmed_length(emitters, 43)
+    i, q = i[:n], q[:n]
+    reads = group_reads(n, [(0x20 + lane, 0) for lane in range(LANES)])
+    model = simulate(i, q, reads)
+    reads = [(t, a, lane_status_mask(model, t, a - 0x20)) for t, a, m in reads]
+    entries = read_entries(model, reads)
+    problems = check_bursts(model, emitters)
+    burst = getattr(emitters[1], "burst", None)
+    if burst is None or burst["lane"] != 0 or len(burst["collisions"]) != 4:
+        problems.append("B is not on lane 0 with four collisions")
+    elif sorted(set(source for source, _ in burst["bases"])) != ["loop", "scheduler"]:
+        problems.append("B's collisions do not fall both before and after bit sync")
+    for e in emitters[2:]:
+        held = [b for b in model.bursts() if b["bin"] == e.m]
+        if len(held) != 1 or held[0].get("end") not in ("timeout", None):
+            problems.append("%s is not assigned once" % e.name)
+    last = emitters[-1]
+    pending, collisions = pending_history(model, last.m)
+    assigned = [b["assigned"] for b in model.bursts() if b["bin"] == last.m]
+    freed = [s["apply"] for s in model.searches if s["ends"] and pending and s["apply"] > pending[0]]
+    if not pending:
+        problems.append("%s never waits as a pending entry" % last.name)
+    elif 0 not in collisions or burst is None or burst["collisions"][-1][0] != pending[0]:
+        problems.append("%s does not collide with B when it becomes pending" % last.name)
+    elif not freed or assigned != [freed[0]] or pending[-1] >= freed[0]:
+        problems.append("%s is not assigned when the first lane frees" % last.name)
+    extra = "%s pending from %d, assigned at %s" % (last.name, pending[0], assigned) if pending else ""
+    return model, i, q, emitters, entries, problems, [3], extra
+
+
+# late
+
+LATE_SEED = 51
+LATE_COLLISIONS = [(900, 6), (1300, -6)]
+
+
+def case_late(seed=LATE_SEED):
+    first, _ = LATE_COLLISIONS[0]
+    group = -(-64 * first // GROUP) - 1
+    start = apply_sample(group) - 64 * first
+    emitters = [Emitter("L", start, 100, 0, 6000, long_message=True, errors1=2, errors2=1)]
+    for index, (decimated, bins) in enumerate(LATE_COLLISIONS):
+        group = round((start + 64 * decimated) / GROUP) - 1
+        emitters.append(Emitter("J%d" % (index + 1), group * GROUP + FRAME_PERIOD // 2, 100 + bins, 0, 3500,
+                                kind="carrier", length=1 << 20))
+    span = span_of(emitters)
+    n, i, q = trimmed_length(emitters, seed)
+    i, q = i[:n], q[:n]
+    reads = group_reads(n, [(0x02, 0x03FF007F)])
+    model = simulate(i, q, reads)
+    entries = read_entries(model, reads)
+    problems = check_bursts(model, emitters)
+    burst = getattr(emitters[0], "burst", None)
+    late = None
+    if burst is None or len(burst["collisions"]) != 2:
+        problems.append("late burst without two collisions")
+    else:
+        late = [(at - start) // 64 for at, _ in burst["collisions"]]
+        clean_i, clean_q = build_signal(span, emitters[:1], seed)
+        reference = simulate(clean_i[:n], clean_q[:n]).bursts()[0]
+        if reference["record"][1] != burst["record"][1] or reference.get("frame_at") != burst.get("frame_at"):
+            problems.append("frame position or time of arrival moved")
+    extra = "seed %d, collisions at decimated samples %s after burst start" % (seed, late)
+    return model, i, q, emitters, entries, problems, [1], extra
+
+
+def late_statistics(seeds):
+    failed = 0
+    for seed in seeds:
+        model, _, _, emitters, _, problems, _, extra = case_late(seed)
+        burst = getattr(emitters[0], "burst", {})
+        state = "ok" if not problems else "FAIL " + "; ".join(problems)
+        print("   late seed %d: %s, %s, bit sync at %s, frame at %s" % (
+            seed, state, extra, burst.get("bit_sync_at"), burst.get("frame_at")))
+        failed += bool(problems)
+    print("   late: %d of %d seeds decode correctly" % (len(seeds) - failed, len(seeds)))
+    return failed
+
+
+# replay
+
+def replay_schedule(first_strobe, count):
+    writes = []
+    for index in range(count):
+        strobe = first_strobe + 128 * index
+        offset = (index * 389) % 1024
+        writes.append((strobe, offset))
+    return writes
+
+
+def replays_for(writes, low_shift, high_shift):
+    result = []
+    for strobe, offset in writes:
+        if offset < 64 and low_shift:
+            strobe -= 64
+        elif offset > 1024 - 72 - 64 and high_shift:
+            strobe += 64
+        result.append((0, strobe))
+    return result
+
+
+def case_replay():
+    emitters = [Emitter("R", 976, -120, 2, 6000, long_message=True, errors1=1)]
+    n, i, q = trimmed_length(emitters, 61)
+    i, q = i[:n], q[:n]
+    base = simulate(i, q)
+    assigned = base.bursts()[0]["assigned"]
+    end = base.bursts()[0]["end_sample"]
+    first = assigned + ((63 - assigned) % 64) + 64 * 4
+    count = (end - 64 * 4 - first) // 128
+    writes = replay_schedule(first, count)
+    variants = []
+    for low, high in ((False, False), (True, False), (False, True), (True, True)):
+        variants.append(simulate(i, q, replays=replays_for(writes, low, high)))
+    model = variants[0]
+    problems = check_bursts(model, emitters)
+    records = [v.records for v in variants]
+    tolerance = 0
+    mask = 0
+    for other in records[1:]:
+        if len(other) != len(records[0]):
+            problems.append("a variant gives another record count")
+            continue
+        for a, b in zip(records[0], other):
+            if a[1:] != b[1:]:
+                problems.append("a variant changes words 1 to 3")
+            tolerance = max(tolerance, abs(om.signed32((a[0] - b[0]) & om.MASK32)))
+            mask |= ((a[0] ^ b[0]) >> 32) & 0xFFFFFFFF
+    entries = [(strobe, WRITE, 0x0D, 0, offset) for strobe, offset in writes]
+    reference = base.records[0]
+    changed = []
+    for field, low, high in (("freq", 0, 31), ("replays", 36, 38), ("locked", 45, 45)):
+        width = (1 << (high - low + 1)) - 1
+        if (reference[0] >> low) & width != (model.records[0][0] >> low) & width:
+            changed.append(field)
+    if reference[1:] != model.records[0][1:]:
+        changed.append("words 1 to 3")
+    extra = "no-replay record %s, fields changed by replays: %s, tolerance %d, mask %08x, %d writes" % (
+        " ".join("%016x" % w for w in reference), ", ".join(changed) or "none", tolerance, mask, len(writes))
+    tolerance = tolerance + 64 if tolerance else 0
+    return model, i, q, emitters, entries, problems, [11, 0, 0, 700, tolerance, mask], extra
+
+
+CASES = {
+    "workload": case_workload,
+    "twiddle": case_twiddle,
+    "bitsync": case_bitsync,
+    "collide": case_collide,
+    "late": case_late,
+    "replay": case_replay,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--check", action="store_true", help="run the cases without writing files")
+    parser.add_argument("--late-seeds", type=int, default=0, metavar="N",
+                        help="run the late case with N seeds from its own and report each")
+    args = parser.parse_args()
+    if args.late_seeds:
+        sys.exit(1 if late_statistics(range(LATE_SEED, LATE_SEED + args.late_seeds)) else 0)
+    failed = []
+    if not args.check:
+        write_twiddle()
+    for name in args.cases:
+        begin = time.time()
+        result = CASES[name]()
+        model, i, q, emitters, entries, problems, meta_words = result[:7]
+        extra = result[7] if len(result) > 7 else ""
+        elapsed = time.time() - begin
+        summary(name, model, emitters, elapsed, extra)
+        if problems:
+            failed.append(name)
+            for p in problems:
+                print("   FAIL " + p)
+            continue
+        if not args.check:
+            write_case(name, i, q, setup_entries() + entries, model.records, meta_words)
+    if failed:
+        print("cases failing: " + ", ".join(failed))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,431 @@
+import itertools
+import math
+import os
+import random
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import beacon
+import gen_cases
+import otranto_model as om
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+# bch
+
+def error_table(code, weight):
+    single = [code.remainder(1 << i) for i in range(code.length)]
+    table = {0: 0}
+    for w in range(1, weight + 1):
+        for positions in itertools.combinations(range(code.length), w):
+            syndrome = 0
+            pattern = 0
+            for p in positions:
+                syndrome ^= single[p]
+                pattern |= 1 << p
+            table[syndrome] = pattern
+    return table
+
+
+@pytest.fixture(scope="module")
+def tables():
+    return {id(om.BCH1): error_table(om.BCH1, 3), id(om.BCH2): error_table(om.BCH2, 2)}
+
+
+def table_decode(code, table, word):
+    pattern = table.get(code.remainder(word))
+    if pattern is None:
+        return word, 7
+    return word ^ pattern, bin(pattern).count("1")
+
+
+@pytest.mark.parametrize("code", [om.BCH1, om.BCH2], ids=["pdf1", "pdf2"])
+def test_generator_is_product_of_minimal_polynomials(code):
+    # every root alpha^j, j = 1..2t, of the generator lies in the field of the primitive polynomial
+    for j in range(1, 2 * code.t + 1):
+        value = 0
+        for i in range(code.parity + 1):
+            if (code.generator >> i) & 1:
+                value ^= code.exp[(i * j) % code.order]
+        assert value == 0
+
+
+@pytest.mark.parametrize("code", [om.BCH1, om.BCH2], ids=["pdf1", "pdf2"])
+def test_bch_corrects_up_to_t(code):
+    rng = random.Random(7)
+    for trial in range(400):
+        data = rng.getrandbits(code.length - code.parity)
+        word = code.encode(data)
+        count = trial % (code.t + 1)
+        received = word
+        for p in rng.sample(range(code.length), count):
+            received ^= 1 << p
+        assert code.decode(received) == (word, count)
+
+
+@pytest.mark.parametrize("code", [om.BCH1, om.BCH2], ids=["pdf1", "pdf2"])
+def test_bch_bounded_distance_beyond_t(code, tables):
+    rng = random.Random(8)
+    table = tables[id(code)]
+    flagged = 0
+    for trial in range(600):
+        word = code.encode(rng.getrandbits(code.length - code.parity))
+        count = code.t + 1 + trial % 2
+        received = word
+        for p in rng.sample(range(code.length), count):
+            received ^= 1 << p
+        result = code.decode(received)
+        assert result == table_decode(code, table, received)
+        if result[1] == 7:
+            assert result[0] == received
+            flagged += 1
+        else:
+            assert code.remainder(result[0]) == 0
+            assert bin(result[0] ^ received).count("1") == result[1] <= code.t
+    assert flagged > 500
+
+
+def test_bch_table_check_sees_a_wrong_decoder(tables):
+    table = tables[id(om.BCH2)]
+    word = om.BCH2.encode(12345) ^ 0b101
+    wrong = (word, 7)
+    assert table_decode(om.BCH2, table, word) != wrong
+
+
+# carrier loop delay
+
+def phase_step_samples(count, step_at, amplitude=6000, step=0.5):
+    samples = []
+    for n in range(count):
+        angle = step if n >= step_at else 0.0
+        samples.append((int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle)))))
+    return samples
+
+
+def first_moved(trace):
+    return next(n for n, phase in enumerate(trace) if phase != 0)
+
+
+def test_replay_correction_reaches_sample_n_plus_6():
+    samples = phase_step_samples(40, 20)
+    loop = om.CarrierLoop(14, 8)
+    trace = []
+    loop.replay(samples, trace=trace)
+    assert first_moved(trace) == 20 + om.REPLAY_DELAY
+
+
+def test_live_correction_reaches_sample_n_plus_1():
+    samples = phase_step_samples(40, 20)
+    loop = om.CarrierLoop(14, 8)
+    trace = []
+    for zr, zi in samples:
+        loop.live(zr, zi, trace=trace)
+    assert first_moved(trace) == 21
+
+
+def test_replay_adds_every_correction_before_live():
+    samples = phase_step_samples(24, 20)
+    loop = om.CarrierLoop(14, 8)
+    loop.replay(samples)
+    trace = []
+    again = om.CarrierLoop(14, 8)
+    again.replay(samples, trace=trace)
+    corrections = []
+    check = om.CarrierLoop(14, 8)
+    for n, (zr, zi) in enumerate(samples):
+        corrections.append(check.step(zr, zi, trace[n])[2])
+    expected = (trace[-1] + sum(corrections[-om.REPLAY_DELAY:])) & om.MASK32
+    assert loop.phase == expected
+
+
+def test_delay_check_fails_on_a_live_trace():
+    samples = phase_step_samples(40, 20)
+    loop = om.CarrierLoop(14, 8)
+    trace = []
+    for zr, zi in samples:
+        loop.live(zr, zi, trace=trace)
+    assert first_moved(trace) != 20 + om.REPLAY_DELAY
+
+
+def carrier_samples(count, amplitude=6000, angle=0.3):
+    value = (int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle))))
+    return [value] * count
+
+
+def test_replayed_samples_count_for_lock():
+    loop = om.CarrierLoop(14, 8)
+    loop.lock_count = 40
+    trace = []
+    loop.replay(carrier_samples(50), trace=trace)
+    assert trace[0] == 0
+    assert loop.lock_count == 50 and loop.locked
+
+
+# channelizer
+
+def tone(m, eighths, amplitude=8000, phase=0.3):
+    n = np.arange(1024)
+    x = amplitude * np.exp(1j * (2 * np.pi * (m + eighths / 8) * n / 1024 + phase))
+    return np.round(x.real).astype(np.int64), np.round(x.imag).astype(np.int64)
+
+
+def fft_error(words, xr, xi):
+    re, im = om.fft1024(xr, xi, om.twiddle_from_words(words))
+    reference = np.fft.fft(xr + 1j * xi) / 1024
+    return max(np.max(np.abs(re - reference.real)), np.max(np.abs(im - reference.imag)))
+
+
+def test_table_values():
+    for k in range(1024):
+        assert om.COS[k] == round(32767 * math.cos(2 * math.pi * k / 1024))
+        assert om.SIN[k] == round(32767 * math.sin(2 * math.pi * k / 1024))
+    assert om.twiddle_words()[0] == 0x7FFF0000
+
+
+@pytest.mark.parametrize("m,eighths", [(0, 0), (100, 3), (700, 4), (1023, 7)])
+def test_fft_tone_against_numpy(m, eighths):
+    xr, xi = tone(m, eighths)
+    assert fft_error(om.twiddle_words(), xr, xi) <= 4
+
+
+def test_fft_check_fails_on_a_bad_table():
+    words = list(om.twiddle_words())
+    words[64] ^= 0x00400000
+    xr, xi = tone(100, 3)
+    assert fft_error(words, xr, xi) > 4
+
+
+def test_search_refinement():
+    acc = np.zeros(1024, dtype=np.int64)
+    acc[99:102] = [40, 100, 70]
+    candidates, _ = om.search(acc, 50)
+    assert [(c["m"], c["r"], c["F8"]) for c in candidates] == [(100, 2, 802)]
+
+
+# decimator
+
+def test_cic_against_register_model():
+    rng = np.random.default_rng(3)
+    xr = rng.integers(-32768, 32768, 2000)
+    xi = rng.integers(-32768, 32768, 2000)
+    start = 37
+    fw = (813 << 19) & om.MASK32
+    strobes, zr, _ = om.decimate(xr, xi, start, fw)
+    integ = [0, 0, 0]
+    comb = [0, 0, 0]
+    theta = 0
+    out = []
+    for s in range(start, len(xr)):
+        k = theta >> 22
+        y = om.sat16((int(xr[s]) * om.COS_LIST[k] + int(xi[s]) * om.SIN_LIST[k] + 16384) >> 15)
+        theta = (theta + fw) & om.MASK32
+        integ[0] = (integ[0] + y) & om.MASK34
+        integ[1] = (integ[1] + integ[0]) & om.MASK34
+        integ[2] = (integ[2] + integ[1]) & om.MASK34
+        if s % 64 == 63:
+            c1 = (integ[2] - comb[0]) & om.MASK34
+            c2 = (c1 - comb[1]) & om.MASK34
+            c3 = (c2 - comb[2]) & om.MASK34
+            comb = [integ[2], c1, c2]
+            out.append((om.signed_width(c3, 34) + (1 << 17)) >> 18)
+    assert list(zr) == out
+
+
+# burst scheduler
+
+def candidate(m, power=1 << 26):
+    return {"m": m, "r": 0, "C": power, "F8": 8 * m}
+
+
+def table(scheduler):
+    return [(e["bin"], e["state"]) for e in scheduler.table]
+
+
+def barred_outcome():
+    scheduler = om.Scheduler(2, 8)
+    ends = [(1000, 0, 100)]
+    assignments, _ = scheduler.decide([False, False], [0, 0], [0, 0], ends,
+                                      [candidate(m) for m in (97, 102, 103, 104)])
+    return [m for _, m, _ in assignments]
+
+
+def test_barred_entry_covers_the_mask():
+    assert barred_outcome() == [104]
+
+
+def test_barred_check_fails_with_pending_reach(monkeypatch):
+    monkeypatch.setattr(om, "BARRED_REACH", om.PENDING_REACH)
+    assert barred_outcome() != [104]
+
+
+def test_pending_entry_reports_a_collision_once():
+    scheduler = om.Scheduler(1, 8)
+    busy, bins, fw8 = [True], [196], [8 * 196]
+    assignments, collisions = scheduler.decide(busy, bins, fw8, [], [candidate(196), candidate(200)])
+    assert (assignments, list(collisions), table(scheduler)) == ([], [0], [(200, "pending")])
+    assignments, collisions = scheduler.decide(busy, bins, fw8, [], [candidate(196), candidate(201)])
+    assert (assignments, collisions, table(scheduler)) == ([], {}, [(200, "pending")])
+    assignments, collisions = scheduler.decide(busy, bins, fw8, [], [candidate(196), candidate(203)])
+    assert (list(collisions), table(scheduler)) == ([0], [(203, "pending")])
+
+
+def test_masked_candidates_keep_an_entry():
+    scheduler = om.Scheduler(2, 8)
+    scheduler.decide([True, False], [299, 0], [8 * 299, 0], [(1000, 1, 295)], [candidate(297), candidate(299)])
+    assert table(scheduler) == [(295, "barred")]
+    scheduler.decide([True, False], [299, 0], [8 * 299, 0], [], [candidate(297), candidate(299)])
+    assert table(scheduler) == [(295, "barred")]
+    scheduler.decide([True, False], [299, 0], [8 * 299, 0], [], [candidate(299)])
+    assert table(scheduler) == []
+
+
+def test_end_event_bars_an_entry_at_its_own_bin():
+    scheduler = om.Scheduler(1, 8)
+    scheduler.decide([True], [500], [4000], [], [candidate(200), candidate(500)])
+    assert table(scheduler) == [(200, "pending")]
+    assignments, _ = scheduler.decide([False], [0], [0], [(2000, 0, 201)], [candidate(197), candidate(201)])
+    assert assignments == [] and table(scheduler) == [(200, "barred")]
+
+
+# bit and frame sync
+
+class ScriptedLoop:
+    """hands the lane (ur, ui) = (zr, zi) and ramps integ by 64 per sample"""
+
+    def __init__(self, lock_at):
+        self.base = 0
+        self.integ = 0
+        self.lock_at = lock_at
+        self.count = 0
+
+    def live(self, zr, zi):
+        self.count += 1
+        self.integ += 64
+        return zr, zi
+
+    @property
+    def locked(self):
+        return self.count > self.lock_at
+
+
+class QuietModel:
+    def __init__(self):
+        self.xr = np.zeros(64, dtype=np.int64)
+        self.xi = np.zeros(64, dtype=np.int64)
+        self.kp, self.ki = 14, 8
+        self.t0 = 0
+        self.end_events = []
+        self.records = []
+
+
+def biphase(bits, level=1500):
+    values = []
+    for b in bits:
+        half = level if b else -level
+        values += [half] * 4 + [-half] * 4
+    return values
+
+
+def scripted_lane(quiet, bits, lock_at=10 ** 6):
+    lane = om.Lane(QuietModel(), 0)
+    lane.assign(0, 100, 800)
+    lane.loop = ScriptedLoop(lock_at)
+    for n, ui in enumerate([0] * quiet + biphase(bits)):
+        if not lane.busy:
+            break
+        lane.live_sample(64 * n + 63, 1000, ui)
+    return lane
+
+
+SYNC_BITS = [1] * 15 + list(om.FRAME_SYNC_NORMAL)
+
+
+def test_bit_sync_on_the_eighth_peak():
+    lane = scripted_lane(64, [1] * 15)
+    assert lane.burst["bit_sync_at"] == [64 + 7 + 7 * 8] and lane.bit_phase == 7
+    assert lane.counts == [0] * 8 and lane.decided == [1] * 7
+
+
+def test_bit_sync_check_fails_with_twelve(monkeypatch):
+    monkeypatch.setattr(om, "BIT_SYNC_COUNT", 12)
+    lane = scripted_lane(64, [1] * 15)
+    assert lane.burst["bit_sync_at"] != [64 + 7 + 7 * 8]
+
+
+def test_frame_found_reads_the_loop_after_its_sample():
+    frame_at = 64 + 7 + 23 * 8
+    lane = scripted_lane(64, SYNC_BITS + [0], lock_at=frame_at)
+    assert lane.burst["frame_at"] == frame_at
+    assert lane.decided == [1] * 7 + list(om.FRAME_SYNC_NORMAL)
+    assert lane.result["freq"] == 800 << 19 | (frame_at + 1)
+    assert lane.result["locked"]
+
+
+@pytest.mark.parametrize("quiet,found", [(64 + 768, True), (64 + 776, False)])
+def test_frame_on_the_last_live_sample(quiet, found):
+    lane = scripted_lane(quiet, SYNC_BITS)
+    assert lane.frame_found == found
+    assert lane.live_count == om.TIMEOUT_SAMPLES
+    assert lane.busy == found
+
+
+# collision frequency word
+
+def test_collision_base_before_and_after_bit_sync():
+    lane = om.Lane(QuietModel(), 0)
+    lane.assign(0, 100, 803)
+    lane.loop.base = 0x12345678
+    lane.loop.integ = -0x1000
+    lane.collide(803 - 5)
+    assert lane.loop.base == (-5 << 25) & om.MASK32 and lane.loop.integ == 0
+    lane.bit_sync = True
+    lane.loop.base = 0x12345678
+    lane.loop.integ = -0x1000
+    lane.collide(803 - 5)
+    assert lane.loop.base == 0x12344678 and lane.loop.integ == 0
+    lane.loop.integ = 77
+    lane.replay()
+    assert lane.loop.base == 0x12344678 and lane.replays == 3
+
+
+# whole block
+
+def test_single_beacon_decodes():
+    rng = random.Random(2)
+    bits = beacon.message_bits(rng, True)
+    signal = np.zeros(115000, dtype=complex)
+    beacon.add_beacon(signal, 3000, beacon.bin_frequency(-77, 2), 6000, bits, 1.0)
+    i, q = beacon.quantize(signal, 300, 4)
+    model = om.Otranto(i, q, t0=0, frame_period=2100)
+    model.run()
+    assert len(model.records) == 1
+    words = model.records[0]
+    assert (words[0] >> 39) & 0x3F == 0
+    assert (words[0] >> 45) & 5 == 5
+    assert om.bits_to_int(bits[24:48]) == words[1] & 0xFFFFFF
+    assert om.bits_to_int(bits[48:112]) == words[2]
+
+
+@pytest.mark.parametrize("name", ["workload", "bitsync", "collide", "late"])
+def test_cases_decode(name):
+    result = gen_cases.CASES[name]()
+    assert result[5] == []
+
+
+# loop gains
+
+def test_loop_gains_pass():
+    run = subprocess.run([sys.executable, os.path.join(HERE, "loop_gains.py")], capture_output=True, text=True)
+    assert run.returncode == 0 and run.stdout.strip().endswith("PASS")
+
+
+def test_loop_gains_fail_on_bad_gain():
+    run = subprocess.run([sys.executable, os.path.join(HERE, "loop_gains.py"), "--kp", "17"],
+                         capture_output=True, text=True)
+    assert run.returncode != 0 and run.stdout.strip().endswith("FAIL")
