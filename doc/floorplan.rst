@@ -26,25 +26,37 @@ in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and 
 so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
-With the first synthesis of the full RTL at ``LANES`` = 8 (218,656 cells, 22,728 flip-flops) the
-figures are:
+The synthesized netlists of the current RTL give these outlines:
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
-   * - standard cells with scan flip-flops
-     - 3.266 mm2
-   * - macros
-     - 1.047 mm2
-   * - core
-     - 3230.88 x 2154.60 um (6.961 mm2)
-   * - die
-     - 3251.04 x 2177.28 um (7.078 mm2)
+   * - ``LANES``
+     - cells
+     - standard cells with scan (mm2)
+     - macros (mm2)
+     - core (um)
+     - die (mm2)
+   * - 4
+     - 122,315
+     - 1.898
+     - 0.728
+     - 2520.96 x 1682.10
+     - 4.332
+   * - 8
+     - 223,193
+     - 3.378
+     - 1.047
+     - 3272.64 x 2184.84
+     - 7.269
+   * - 10
+     - 274,378
+     - 4.119
+     - 1.207
+     - 3589.92 x 2396.52
+     - 8.734
 
-The die of that netlist is 1.1% over the 7 mm2 outline limit, so the synthesized area must come
-down or ``LANES`` must be reduced before the outline is frozen.
+At 8 lanes and more the die breaks the 7 mm2 outline limit, which the check script reports.
 
 Macro rows
 ==========
@@ -158,9 +170,16 @@ least once. TopMetal1 straps are 2.2 um wide, one pair every 75.6 um.
 Rails repeat every nine tracks, so the rails of one net lie next to a reserved track and those of
 the other net alternate between a reserved track and a middle track. Each rail therefore reaches a
 TopMetal1 strap of its net through its own stack: Via1 to Via3 on the rail, a Metal4 jog to the
-nearest middle track, then Via4 and TopVia1. Each Metal5 strap sits on a middle track that only
-its own net's stacks land on. Row pieces too short to be crossed by a TopMetal1 strap of each net
+nearest middle track, then Via4 and TopVia1. The Metal2 and Metal3 pads and the jog are at least
+0.56 um long, for the layers' minimum area. Each Metal5 strap sits on a middle track that only its
+own net's stacks land on, and where a stack lands on such a strap the strap's own TopVia1 array
+serves it. At the ends of a TopMetal1 strap a landing that would leave the strap turns to the
+middle track on the other side. Row pieces too short to be crossed by a TopMetal1 strap of each net
 (77.8 um) are removed from the floorplan.
+
+The grid stage fails unless both supply nets pass the connectivity check, every SRAM supply pin
+shape has a Via4 from a Metal5 strap, no stack lands on a strap of the other net, no shape lies on
+a reserved track and the router's design rule check finds no marker on the grid.
 
 Checks
 ======
@@ -176,4 +195,5 @@ The check script reads the placed database and fails when one of these targets i
 * signal layers ending at Metal5, clock trunks on Metal4 and Metal5, no signal wire above Metal5;
 * one obstruction for each reserved Metal5 track and no shape on any of them;
 * every flip-flop a scan flip-flop with its enable on the ``scan_en`` tree;
-* no padded cell touching a neighbour.
+* no padded cell touching a neighbour;
+* no design rule marker on the fixed shapes (cells, macros, grid and pins).

@@ -318,3 +318,78 @@ Records
 
 A record is four 64-bit words, built by the decoder and queued in the record output, which holds
 two records. The format is given in the interface document.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.843 ns (127.5 MHz)
+     - every unit but the ring node
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ring node, ring queue, ring side of the crossing
+
+The two clocks meet only in the register ring's crossing: two toggles through two-flip-flop
+synchronizers, with the queue head and the read value held stable while a toggle is pending. The
+timing mode ``func`` runs both clocks at their periods with ``scan_en`` and ``test_mode`` low. The
+mode ``shift`` runs both at 40 ns with both high. Setup uncertainty is 235 ps and hold uncertainty
+50 ps in both modes, with 5% derates early and late.
+
+The clock enters at the southwest corner. A root buffer there drives a trunk to a tap point in the
+band between the lane rows, and balanced branches from the tap reach every region, so the port
+registers on the west and east edges and the lanes see the same insertion delay. The budget is
+2.5 ns of insertion delay against the limit of 3.0 ns, and 0.6 ns of skew. Each lane, the
+channelizer, the detector and the BCH decoder have their own clock gate, opened by their activity
+and by ``scan_en``.
+
+Timing budgets
+==============
+
+At the slow corner a scan flip-flop's clock-to-output and setup take about 0.55 ns together. With
+235 ps uncertainty and the 5% late derate on the rest of the period, a register-to-register stage
+keeps about 6.6 ns of logic, some 20 gate levels. The clock tree's diverging branches take about
+0.2 ns more under OCV. A 512-word SRAM's read takes 6.4 to 6.5 ns at the slow corner, so its data
+goes straight into a flip-flop with no logic in front, and the SRAM's clock pin is balanced with
+that flip-flop. A 16x16 product takes two stages and an adder of up to 40 bits one.
+
+The replay loop closes in eight cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - read address registered, SRAM read
+   * - 2
+     - read data captured
+   * - 3, 4
+     - derotation products
+   * - 5
+     - phase error, saturated and shifted by the gains
+   * - 6
+     - loop filter
+   * - 7
+     - phase update with the correction
+   * - 8
+     - sine and cosine registered into the derotator
+
+A sample enters the products two cycles after its read, so the correction from replayed sample
+``n`` first reaches sample ``n+6``. A replay of 512 samples therefore takes 512 reads and eight
+cycles of drain, 520 cycles, against the limit of 700. A live sample's processing, from its lane
+bus strobe to the lane's busy and end update, takes at most 15 cycles, within the 16-cycle spacing
+of accepted samples.
+
+Sizing
+======
+
+``LANES`` sets the size. Trial synthesis gave 23,939 cells a lane and 27,264 cells of shared
+units, 218,656 cells at eight lanes, whose outline at 62% utilization broke the 7 mm2 limit.
+Among the values 4 to 10 whose macros fit, four lanes (119,396 cells) come nearest the planned
+100,000, so ``LANES`` is 4. The design accepts at most four concurrent bursts.

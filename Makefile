@@ -1,0 +1,68 @@
+# otranto block build
+LANES   ?= 4
+THREADS ?= 8
+BUILD   ?= build
+DESIGN  := otranto
+OUT     := $(BUILD)/$(DESIGN)
+
+RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+include tools/tools.mk
+
+RULES       := $(BUILD)/rules
+LOGS        := $(OUT)/logs
+REPORTS     := $(OUT)/reports
+UTILIZATION ?=
+IMAGE_TOOL  ?= openroad -exit -no_init
+FLOW_ENV     = LANES=$(LANES) THREADS=$(THREADS) OUT=$(OUT) RULES=$(RULES) UTILIZATION=$(UTILIZATION)
+COMMON_TCL  := flow/settings.tcl
+SDC_FILES   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
+
+# run one stage script, keep its log, show its end when it fails
+define stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(FLOW_ENV) $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
+	@grep -h "^$(3):" $(LOGS)/$(2).log || true
+endef
+
+.PHONY: all synth rules floorplan scan pdn place image check-floorplan clean
+all: place
+
+synth: $(OUT)/synth/$(DESIGN).v
+rules: $(RULES)/padding.tcl
+floorplan: $(OUT)/1_floorplan.odb
+scan: $(OUT)/2_scan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb $(REPORTS)/place.png
+image: $(REPORTS)/place.png
+
+$(RULES)/padding.tcl: flow/rules.tcl $(COMMON_TCL)
+	$(call stage,flow/rules.tcl,0_rules,rules)
+
+$(OUT)/1_floorplan.odb: flow/floorplan.tcl flow/units.tcl flow/scan_map.tcl $(COMMON_TCL) \
+		$(OUT)/synth/$(DESIGN).v $(RULES)/padding.tcl
+	$(call stage,flow/floorplan.tcl,1_floorplan,floorplan)
+	@cat $(REPORTS)/floorplan.rpt
+
+$(OUT)/2_scan.odb: flow/scan_swap.tcl flow/scan_map.tcl $(COMMON_TCL) $(OUT)/1_floorplan.odb
+	$(call stage,flow/scan_swap.tcl,2_scan,scan)
+
+$(OUT)/3_pdn.odb: flow/pdn.tcl $(COMMON_TCL) $(OUT)/2_scan.odb $(RULES)/padding.tcl
+	$(call stage,flow/pdn.tcl,3_pdn,pdn)
+	@cat $(REPORTS)/pdn.rpt
+
+$(OUT)/4_place.odb: flow/place.tcl flow/units.tcl $(COMMON_TCL) $(OUT)/3_pdn.odb $(SDC_FILES)
+	$(call stage,flow/place.tcl,4_place,place)
+	@cat $(REPORTS)/place_runtime.rpt $(REPORTS)/place_regions.rpt
+	@head -3 $(REPORTS)/place_timing.rpt
+
+$(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
+	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/image.log 2>&1 \
+		|| { tail -25 $(LOGS)/image.log; exit 1; }
+
+check-floorplan: $(OUT)/4_place.odb
+	$(FLOW_ENV) $(PNR) flow/check_targets.tcl > $(LOGS)/check_targets.log 2>&1; status=$$?; \
+		grep -h "^check:" $(LOGS)/check_targets.log || tail -25 $(LOGS)/check_targets.log; exit $$status
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,73 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set sram_lefs [lmap master $sram_masters {string cat $kit/sg13g2_sram/lef/$master.lef}]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+
+# build
+set design otranto
+set lanes [env_or LANES 8]
+set threads [env_or THREADS 8]
+set out [env_or OUT build/otranto]
+set rules_dir [env_or RULES build/rules]
+set reports $out/reports
+set netlist [env_or NETLIST $out/synth/$design.v]
+file mkdir $out $reports
+
+# rules
+set pad_min_signal_pins 6
+set pad_sites 1
+set reserved_layer Metal5
+set reserved_every 4
+set reserved_phase 0
+set signal_layers Metal2-Metal5
+set signal_top_layer Metal5
+set clock_trunk_layers Metal4-Metal5
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.5
+set halo 40.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set corner_clearance 80.0
+set ring_pin_segment 80.0
+set chan_column_gap 80.0
+set min_band_height 80.0
+set pin_layer_hor Metal3
+set pin_layer_ver Metal2
+set pin_min_distance 2
+
+# power grid
+set rail_width 0.44
+set strap_width_m5 0.96
+set strap_period_m5 72
+set strap_width_tm1 2.2
+set strap_pitch_tm1 75.6
+set strap_offset_tm1 13.6
+
+# placement
+set place_density 0.70
+set func_sdc [env_or FUNC_SDC constraints/otranto_func.sdc]
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
