@@ -47,7 +47,7 @@ module det_search (
     end
   end
 
-  // neighbour tests and difference
+  // neighbour tests and differences
   logic [31:0] left;
   logic [31:0] centre;
   logic [31:0] right;
@@ -60,7 +60,9 @@ module det_search (
   logic        peak1;
   logic [9:0]  bin1;
   logic [31:0] centre1;
-  logic [32:0] difference1;
+  logic        negative1;
+  logic [31:0] rising1;
+  logic [31:0] falling1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,14 +70,18 @@ module det_search (
       peak1 <= 1'b0;
       bin1 <= '0;
       centre1 <= '0;
-      difference1 <= '0;
+      negative1 <= 1'b0;
+      rising1 <= '0;
+      falling1 <= '0;
     end else begin
       valid1 <= evaluate & !start;
       if (evaluate) begin
         peak1 <= (centre >= threshold) & (centre > left) & (centre >= right);
         bin1 <= bin;
         centre1 <= centre;
-        difference1 <= {1'b0, right} - {1'b0, left};
+        negative1 <= right < left;
+        rising1 <= right - left;
+        falling1 <= left - right;
       end
     end
   end
@@ -88,9 +94,15 @@ module det_search (
   logic [33:0] centre_triple2;
   logic [31:0] magnitude2;
   logic        negative2;
-  logic [31:0] difference_negated;
 
-  assign difference_negated = -difference1[31:0];
+  // 3C in two kept halves with a carry select, so that synthesis does not join them into one slow chain
+  (* keep *) logic [17:0] triple_low;
+  (* keep *) logic [16:0] triple_high;
+  (* keep *) logic [16:0] triple_high_carry;
+
+  assign triple_low = {1'b0, centre1[15:0], 1'b0} + {1'b0, centre1[16:0]};
+  assign triple_high = {1'b0, centre1[31:16]} + {2'b00, centre1[31:17]};
+  assign triple_high_carry = {1'b0, centre1[31:16]} + {2'b00, centre1[31:17]} + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,9 +119,9 @@ module det_search (
         peak2 <= peak1;
         bin2 <= bin1;
         centre2 <= centre1;
-        centre_triple2 <= {1'b0, centre1, 1'b0} + {2'b00, centre1};
-        magnitude2 <= difference1[32] ? difference_negated : difference1[31:0];
-        negative2 <= difference1[32];
+        centre_triple2 <= {triple_low[17] ? triple_high_carry : triple_high, triple_low[16:0]};
+        magnitude2 <= negative1 ? falling1 : rising1;
+        negative2 <= negative1;
       end
     end
   end

@@ -60,18 +60,52 @@ module lane #(
   logic               bit_sync;
   logic               frame_found;
 
+  // local copy of the bus and the request, on the free clock
+  logic               strobe;
+  logic [15:0]        sample_i;
+  logic [15:0]        sample_q;
+  logic [39:0]        sample_time;
+  logic               decimate;
+  logic               snapshot;
+  logic               apply;
+  logic               request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe      <= 1'b0;
+      sample_i    <= '0;
+      sample_q    <= '0;
+      sample_time <= '0;
+      decimate    <= 1'b0;
+      snapshot    <= 1'b0;
+      apply       <= 1'b0;
+      request     <= 1'b0;
+    end else begin
+      strobe   <= bus_strobe;
+      snapshot <= bus_strobe & bus_snapshot;
+      apply    <= bus_strobe & bus_apply;
+      decimate <= bus_strobe & bus_decimate;
+      request  <= replay_request;
+      if (bus_strobe) begin
+        sample_i    <= bus_i;
+        sample_q    <= bus_q;
+        sample_time <= bus_time;
+      end
+    end
+  end
+
   // command and snapshot logic runs on the free clock so it sees markers while idle
   lane_control u_control (
     .clk           (clk),
     .rst_n         (rst_n),
-    .bus_strobe    (bus_strobe),
-    .bus_snapshot  (bus_snapshot),
-    .bus_apply     (bus_apply),
+    .bus_strobe    (strobe),
+    .bus_snapshot  (snapshot),
+    .bus_apply     (apply),
     .cmd_assign    (cmd_assign),
     .cmd_collide   (cmd_collide),
     .cmd_f8        (cmd_f8),
     .cmd_f8ref     (cmd_f8ref),
-    .replay_request(replay_request),
+    .replay_request(request),
     .end_event     (end_event),
     .quiet         (loop_quiet & sync_quiet),
     .replaying     (replaying),
@@ -98,8 +132,8 @@ module lane #(
   // mixer and decimator
   logic               mixed_valid;
   logic               mixed_decimate;
-  logic signed [15:0] mixed_real;
-  logic signed [15:0] mixed_imag;
+  logic signed [17:0] mixed_real;
+  logic signed [17:0] mixed_imag;
   logic               z_arrive;
   logic signed [15:0] z_real;
   logic signed [15:0] z_imag;
@@ -111,10 +145,10 @@ module lane #(
     .active      (busy),
     .start_f8    (cmd_f8),
     .f8          (f8),
-    .in_strobe   (bus_strobe),
-    .in_real     (bus_i),
-    .in_imag     (bus_q),
-    .in_decimate (bus_decimate),
+    .in_strobe   (strobe),
+    .in_real     (sample_i),
+    .in_imag     (sample_q),
+    .in_decimate (decimate),
     .out_valid   (mixed_valid),
     .out_decimate(mixed_decimate),
     .out_real    (mixed_real),
@@ -171,8 +205,8 @@ module lane #(
     .clk         (gated_clk),
     .rst_n       (rst_n),
     .clear       (assign_now),
-    .time_take   (bus_strobe & bus_decimate & (busy | assign_now)),
-    .in_time     (bus_time),
+    .time_take   (decimate & (busy | assign_now)),
+    .in_time     (sample_time),
     .live_valid  (live_valid),
     .live_real   (live_real),
     .live_imag   (live_imag),
@@ -196,6 +230,11 @@ module lane #(
     .msg_toa     (msg_toa),
     .msg_dropped (msg_dropped)
   );
+
+  // a sample's bit decision and end event are out before the next sample reaches the lane, so the
+  // snapshot and the commands on that sample see them
+  assert property (@(posedge clk) disable iff (!rst_n) strobe |-> sync_quiet)
+    else $error("sample still in bit sync at the next strobe");
 
   assign status_busy      = busy;
   assign status_locked    = busy & locked;

@@ -11,8 +11,8 @@ module lane_mixer (
   input  logic               in_decimate,
   output logic               out_valid,
   output logic               out_decimate,
-  output logic signed [15:0] out_real,
-  output logic signed [15:0] out_imag
+  output logic signed [17:0] out_real,
+  output logic signed [17:0] out_imag
 );
 
   logic               take;
@@ -22,90 +22,62 @@ module lane_mixer (
   logic signed [15:0] sine;
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
-  logic [2:0]         valid_pipe;
-  logic [2:0]         decimate_pipe;
-  logic signed [17:0] sum_real;
-  logic signed [17:0] sum_imag;
+  logic [3:0]         valid_pipe;
+  logic [3:0]         decimate_pipe;
 
   // the start sample is mixed with phase zero
-  assign take  = in_strobe & (active | start);
-  assign angle = start ? 10'd0 : theta[31:22];
+  assign take = in_strobe & (active | start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      theta <= '0;
+      theta       <= '0;
+      angle       <= '0;
+      sample_real <= '0;
+      sample_imag <= '0;
     end else if (take) begin
-      theta <= start ? {start_f8, 19'd0} : theta + {f8, 19'd0};
+      theta       <= start ? {start_f8, 19'd0} : theta + {f8, 19'd0};
+      angle       <= start ? 10'd0 : theta[31:22];
+      sample_real <= in_real;
+      sample_imag <= in_imag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe    <= '0;
+      decimate_pipe <= '0;
+    end else if (start) begin
+      valid_pipe    <= {3'b000, take};
+      decimate_pipe <= {3'b000, in_decimate & take};
+    end else begin
+      valid_pipe    <= {valid_pipe[2:0], take};
+      decimate_pipe <= {decimate_pipe[2:0], in_decimate & take};
     end
   end
 
   sincos_table u_table (
     .clk   (clk),
     .rst_n (rst_n),
-    .enable(take),
+    .enable(valid_pipe[0]),
     .angle (angle),
     .cosine(cosine),
     .sine  (sine)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_real   <= '0;
-      sample_imag   <= '0;
-      valid_pipe    <= '0;
-      decimate_pipe <= '0;
-    end else begin
-      if (take) begin
-        sample_real <= in_real;
-        sample_imag <= in_imag;
-      end
-      if (start) begin
-        valid_pipe    <= {2'b00, take};
-        decimate_pipe <= {2'b00, in_decimate & take};
-      end else begin
-        valid_pipe    <= {valid_pipe[1:0], take};
-        decimate_pipe <= {decimate_pipe[1:0], in_decimate & take};
-      end
-    end
-  end
-
+  // rounded sums leave unsaturated, the decimator saturates them as it takes them
   lane_rotator u_rotator (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (valid_pipe[0]),
+    .enable  (valid_pipe[1]),
     .in_real (sample_real),
     .in_imag (sample_imag),
     .cosine  (cosine),
     .sine    (sine),
-    .out_real(sum_real),
-    .out_imag(sum_imag)
+    .out_real(out_real),
+    .out_imag(out_imag)
   );
 
-  // saturate to 16 bits
-  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
-    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
-      return value[15:0];
-    end else if (value[17]) begin
-      return 16'sh8000;
-    end else begin
-      return 16'sh7fff;
-    end
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_decimate <= 1'b0;
-      out_real     <= '0;
-      out_imag     <= '0;
-    end else begin
-      out_valid    <= valid_pipe[2] & ~start;
-      out_decimate <= decimate_pipe[2] & ~start;
-      if (valid_pipe[2]) begin
-        out_real <= saturate(sum_real);
-        out_imag <= saturate(sum_imag);
-      end
-    end
-  end
+  assign out_valid    = valid_pipe[3];
+  assign out_decimate = decimate_pipe[3];
 
 endmodule
