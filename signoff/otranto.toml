@@ -2,6 +2,11 @@ include = "signoff/otranto.limits.toml"
 design = "design.json"
 patience = 3
 
+# the locked plan of 200,000 cells is twice the requirements' 100,000; this holds the netlist to
+# 1.5 times the requirements' figure
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/otranto/synth/otranto.v"
 def = "build/otranto/final.def"
@@ -54,3 +59,34 @@ reason = "the request and acknowledge toggles of the two-phase handshake between
 scheme = "qualified"
 from = ["u_ring.u_queue.slot*", "u_ring.u_crossing.read_value*"]
 reason = "the queue head and the read value are held stable while their toggle is pending, and are taken under the synchronized toggle"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "time_count*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
