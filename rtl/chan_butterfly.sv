@@ -112,23 +112,24 @@ module chan_butterfly (
     end
   end
 
-  logic signed [31:0] product1;
-  logic signed [31:0] product2;
+  // byte sums, with the rounding constant taken in the low one
+  logic signed [25:0] low_sum;
+  logic signed [24:0] high_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product1 <= '0;
-      product2 <= '0;
+      low_sum <= '0;
+      high_sum <= '0;
     end else begin
-      product1 <= $signed({high1, 8'd0}) + 32'(low1);
-      product2 <= $signed({high2, 8'd0}) + 32'(low2);
+      low_sum <= 26'(low1) + 26'(low2) + (unloading ? 26'd0 : 26'd16384);
+      high_sum <= 25'(high1) + 25'(high2);
     end
   end
 
   // sum of products, rounded in the transform and exact for the power
   logic [31:0] sum;
 
-  assign sum = product1 + product2 + (unloading ? 32'd0 : 32'd16384);
+  assign sum = 32'({high_sum, 8'd0}) + 32'(low_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
