@@ -25,7 +25,7 @@ define stage
 	@grep -h "^$(3):" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: all synth rules floorplan scan pdn place image check-floorplan clean
+.PHONY: all synth rules floorplan scan pdn place cts grt route image check-floorplan clean
 all: place
 
 synth: $(OUT)/synth/$(DESIGN).v
@@ -34,6 +34,9 @@ floorplan: $(OUT)/1_floorplan.odb
 scan: $(OUT)/2_scan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb $(REPORTS)/place.png
+cts: $(OUT)/5_cts.odb
+grt: $(OUT)/6_grt.odb
+route: $(OUT)/7_route.odb
 image: $(REPORTS)/place.png
 
 $(RULES)/padding.tcl: flow/rules.tcl $(COMMON_TCL)
@@ -51,10 +54,20 @@ $(OUT)/3_pdn.odb: flow/pdn.tcl $(COMMON_TCL) $(OUT)/2_scan.odb $(RULES)/padding.
 	$(call stage,flow/pdn.tcl,3_pdn,pdn)
 	@cat $(REPORTS)/pdn.rpt
 
-$(OUT)/4_place.odb: flow/place.tcl flow/units.tcl $(COMMON_TCL) $(OUT)/3_pdn.odb $(SDC_FILES)
+$(OUT)/4_place.odb: flow/place.tcl flow/units.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(COMMON_TCL) \
+		$(OUT)/3_pdn.odb $(SDC_FILES)
 	$(call stage,flow/place.tcl,4_place,place)
 	@cat $(REPORTS)/place_runtime.rpt $(REPORTS)/place_regions.rpt
 	@head -3 $(REPORTS)/place_timing.rpt
+
+$(OUT)/5_cts.odb: flow/cts.tcl $(COMMON_TCL) $(OUT)/4_place.odb $(SDC_FILES)
+	$(call stage,flow/cts.tcl,5_cts,cts)
+
+$(OUT)/6_grt.odb: flow/grt.tcl $(COMMON_TCL) $(OUT)/5_cts.odb $(SDC_FILES)
+	$(call stage,flow/grt.tcl,6_grt,grt)
+
+$(OUT)/7_route.odb: flow/route.tcl $(COMMON_TCL) $(OUT)/6_grt.odb $(SDC_FILES)
+	$(call stage,flow/route.tcl,7_route,route)
 
 $(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/image.log 2>&1 \

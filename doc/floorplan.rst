@@ -2,9 +2,9 @@
 Otranto floorplan
 ==================
 
-The block ``otranto`` is one flat level with 13 SRAM macros: the channelizer's two 512x32 banks and
-256x32 twiddle table, the detector's 512x64 power memory and 64x64 candidate memory, and one
-512x32 buffer in each of the ``LANES`` lanes. The floorplan script derives the outline, the macro
+The block ``otranto`` is one flat level with ``LANES`` + 5 SRAM macros: the channelizer's two
+512x32 banks and 256x32 twiddle table, the detector's 512x64 power memory and 64x64 candidate
+memory, and one 512x32 buffer in each of the ``LANES`` lanes. The floorplan script derives the outline, the macro
 rows and the placement regions from the synthesized netlist and ``LANES``, so the same script serves
 every lane count from 4 to 10 and stops when the macros cannot fit.
 
@@ -26,7 +26,7 @@ in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and 
 so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
-The synthesized netlists of the current RTL give these outlines:
+The synthesized netlists give these outlines (the rows for 8 and 10 lanes are from an earlier RTL):
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +38,11 @@ The synthesized netlists of the current RTL give these outlines:
      - core (um)
      - die (mm2)
    * - 4
-     - 122,315
-     - 1.898
+     - 127,658
+     - 1.982
      - 0.728
-     - 2520.96 x 1682.10
-     - 4.332
+     - 2560.80 x 1708.56
+     - 4.468
    * - 8
      - 223,193
      - 3.378
@@ -173,13 +173,173 @@ TopMetal1 strap of its net through its own stack: Via1 to Via3 on the rail, a Me
 nearest middle track, then Via4 and TopVia1. The Metal2 and Metal3 pads and the jog are at least
 0.56 um long, for the layers' minimum area. Each Metal5 strap sits on a middle track that only its
 own net's stacks land on, and where a stack lands on such a strap the strap's own TopVia1 array
-serves it. At the ends of a TopMetal1 strap a landing that would leave the strap turns to the
-middle track on the other side. Row pieces too short to be crossed by a TopMetal1 strap of each net
+serves it. At the ends of a TopMetal1 strap a landing whose TopVia1 would reach past the strap
+moves four tracks toward the middle of the strap, so the last rail of a core whose top edge lies
+just above a middle track is still served. Row pieces too short to be crossed by a TopMetal1 strap of each net
 (77.8 um) are removed from the floorplan.
 
 The grid stage fails unless both supply nets pass the connectivity check, every SRAM supply pin
 shape has a Via4 from a Metal5 strap, no stack lands on a strap of the other net, no shape lies on
 a reserved track and the router's design rule check finds no marker on the grid.
+
+Placement repair
+================
+
+After the second global placement the scan chains are stitched and the ``scan_en`` tree is built,
+as described below. Design repair then fixes slew, capacitance and fanout, and setup repair runs at
+the slow corner with ideal clocks, scan flip-flops, clock gates, 5% OCV and 235 ps of setup
+uncertainty. The repair's last step, which may change the clock tree, is skipped, because the tree
+of the next stage is planned by hand. The second global placement is routability-driven and reads
+congestion with the global router's layer adjustments.
+
+The placement report lists the 20 worst endpoints with the units of their start and end, and the
+worst slack, failing endpoints and total negative slack of each unit before and after setup
+repair. With the current RTL at ``LANES`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst slack before repair (ns)
+     - failing endpoints
+     - worst slack after repair (ns)
+   * - lane 0 (CIC output)
+     - -1.193
+     - 40
+     - 0.292
+   * - lane 2
+     - -0.836
+     - 25
+     - 0.210
+   * - lane 3
+     - -0.644
+     - 10
+     - 0.186
+   * - detector (power memory read)
+     - -0.358
+     - 12
+     - 0.170
+   * - channelizer
+     - -0.326
+     - 9
+     - 0.309
+   * - lane 1
+     - -0.270
+     - 8
+     - 0.279
+
+Setup repair removes about 4,600 buffers, inserts 3,300 and resizes 16,000 cells. Its longest
+string of ``rebuffer`` cells is seven deep, on the fanout of a lane's valid pipeline.
+
+Scan chains
+===========
+
+Every flip-flop is swapped for its scan equivalent after the floorplan, with its scan input on its
+own output. The chains are stitched by location after the second global placement. Each scan
+flip-flop is assigned to the clock port that its clock pin traces back to through clock gates and
+buffers, so flip-flops behind a gate belong to ``clk``. The flip-flops of a domain are ordered along
+a Hilbert curve over the core and cut into equal consecutive pieces, which keeps every chain in a
+compact area. The ``clk`` flip-flops form chains 0 to K-2 and the ``ring_clk`` flip-flops chain
+K-1, as the constraints of both modes expect.
+
+A chain must not end on the first stage of a synchronizer (``stage1`` of ``reset_sync`` or
+``sync_2ff``). Such a flip-flop is moved to the start of its chain instead. Each ``scan_in`` port
+reaches its chain through a buffer next to the port, and the last flip-flop drives ``scan_out``
+through another buffer, which replaces the tie cell that synthesis put on the port. Both buffers
+are kept from repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0 to 12
+     - ``clk``
+     - 1,095
+   * - 13
+     - ``ring_clk``
+     - 312
+
+The loads of ``scan_en`` (14,547 scan enables and the clock gates' test enable) get their own
+tree. They are split by recursive bisection along the longer side into groups of at most eight, the
+library's fanout limit, and each group is driven by a buffer at its centre. The buffers are grouped
+the same way, level by level, until at most eight remain on the port. At ``LANES`` = 4 the tree has
+2,080 buffers in four levels. It is kept from repair, which would otherwise rebuild it as a long
+string of buffers and inverters.
+
+Clock tree
+==========
+
+The clock enters at the southwest corner. A root buffer beside the ``clk`` pin drives a trunk that
+runs north through the free strip between the candidate memory and the channelizer column, east to
+the region boundary, north to the band and east to a central tap in the middle of the band. Trunk
+buffers stand every 600 um. From the tap, one branch runs to every region (the west region, each
+lane and the band) and ends in a branch tap at the centre of the region's clock sinks. Every branch
+has the same number of buffers, spaced evenly along its own length, so the branch taps are reached
+within about 0.2 ns of one another. These buffers are placed by script, fixed and kept from repair.
+
+Each branch tap drives the clock gates of its region directly and the ungated sinks through a local
+buffer. The tree builder then builds the local trees below the local buffers, the clock gates and
+the ``ring_clk`` port, with clusters of eight sinks and a skew limit of 0.15 ns. SRAM clock pins
+are sinks of these local trees like the flip-flops. Because the trees behind the gates are deeper,
+each subtree is evened out by measurement: its sinks' mid arrival is compared with the latest one
+and buffers are added ahead of its input, 0.1 ns each, in up to three rounds.
+
+After the tree, every net from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates is
+found by query. A net that drives a clock buffer, inverter or gate must drive nothing else (a net
+that also drives register or macro clock pins gets a buffer for those), so that the router's clock
+layer rule holds exactly these nets to Metal4 and Metal5. The stage fails unless the nets above
+the leaves and the leaf nets together number the tree's buffers and gates plus the two ports.
+
+The constraints are then read again with ``::clock_tree_built`` set, so that port budgets count
+from the mean clock arrival, and setup and hold are repaired. The clock uncertainty for hold at the
+SRAM clock pins is raised by 0.1 ns for the repair only, because hold into these macros needs that
+margin at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, ``LANES`` = 4)
+     - value
+   * - trunk length
+     - 2,377 um
+   * - branch taps (latency at the tap output)
+     - 1.150 to 1.242 ns
+   * - ``clk`` insertion delay, all 14,244 sinks
+     - 2.817 ns
+   * - ``clk`` skew, all sinks
+     - 0.188 ns
+   * - SRAM clock pins
+     - 2.629 to 2.723 ns
+   * - ``ring_clk`` insertion delay and skew
+     - 0.973 ns, 0.012 ns
+   * - clock nets above the leaves
+     - 566
+
+The clock figures are late arrivals at the sinks, which is what the skew limit is judged on. The
+skew report of the timer also counts the clock gates' enable checks, and reads far higher.
+
+Routing
+=======
+
+Global routing uses Metal2 to Metal5 for signals and Metal4 to Metal5 for the clock nets above the
+leaves. The reserved Metal5 tracks are routing obstructions from the power grid stage on. The
+layer adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps the
+detailed route short. Setup and hold are repaired once more on the global routes, inside an
+incremental route, and antenna violations are cured with diodes.
+
+The detailed route follows only a global route without overflow (``ROUTE_OVERFLOW=1`` routes
+anyway, for a trial). Fill cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``, no decap cells) are placed first, the router works from Metal1 to Metal5 and its
+violations are counted in the stage report. Every stage writes its database and DEF, so each stage
+starts again from the one before it.
+
+At ``LANES`` = 4 the global route ends with 28 gcell edges one track over their adjusted capacity.
+Most of them lie in the columns of the TopMetal1 straps, where the rail stacks take Metal2 to Metal4
+tracks and the TopVia1 landings take Metal5, and where horizontal demand is highest: in the band
+between the lane columns and in lane 3. Routability-driven placement took the count from 34 to 28,
+and lower Metal2 and Metal3 adjustments changed nothing, so the detailed route has not been run.
 
 Checks
 ======
@@ -195,5 +355,9 @@ The check script reads the placed database and fails when one of these targets i
 * signal layers ending at Metal5, clock trunks on Metal4 and Metal5, no signal wire above Metal5;
 * one obstruction for each reserved Metal5 track and no shape on any of them;
 * every flip-flop a scan flip-flop with its enable on the ``scan_en`` tree;
+* exactly 3 ``LANES`` + 2 chains (14 at four lanes), each from ``scan_in[i]`` to ``scan_out[i]`` through buffers or pairs of
+  inverters, with no tie left on ``scan_out``, every scan flip-flop in exactly one chain, one clock
+  domain to a chain, 800 to 1,200 flip-flops in each ``clk`` chain, the ``ring_clk`` chain last and
+  no chain ending on a synchronizer's first stage;
 * no padded cell touching a neighbour;
 * no design rule marker on the fixed shapes (cells, macros, grid and pins).

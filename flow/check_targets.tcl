@@ -325,11 +325,27 @@ if {[llength $reserved_hits] > 0} {
 }
 
 # scan swap
+# repair may turn buffers into pairs of inverters, so paths are followed through both
+proc repeater_kind {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {$cell eq ""} {
+    return ""
+  }
+  if {[get_property $cell is_buffer]} {
+    return buffer
+  }
+  if {[get_property $cell is_inverter]} {
+    return inverter
+  }
+  return ""
+}
+
 proc reaches_port {net port} {
+  set inverted 0
   for {set level 0} {$level < 256} {incr level} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -341,10 +357,11 @@ proc reaches_port {net port} {
     if {$driver eq ""} {
       return 0
     }
-    set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
+    set kind [repeater_kind [$driver getInst]]
+    if {$kind eq ""} {
       return 0
     }
+    set inverted [expr {$inverted ^ ($kind eq "inverter")}]
     set input ""
     foreach iterm [[$driver getInst] getITerms] {
       if {[$iterm isInputSignal]} {
@@ -357,6 +374,36 @@ proc reaches_port {net port} {
     set net $input
   }
   return 0
+}
+
+# loads and ports below a net through buffers and inverters, each with its polarity
+proc reached_loads {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    foreach bterm [$net getBTerms] {
+      lappend found [list port $bterm $inverted]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [repeater_kind $inst]
+      if {$kind eq ""} {
+        lappend found [list pin $iterm $inverted]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+        }
+      }
+    }
+  }
+  return $found
 }
 
 set flops 0
@@ -403,6 +450,136 @@ if {$plain > 0} {
 }
 if {$loose > 0} {
   fail "$loose scan flip-flops have their enable off the scan_en tree or their scan input open, first $first_loose"
+}
+
+# scan chains
+proc scan_loads {net} {
+  set loads {}
+  foreach item [reached_loads $net] {
+    lassign $item kind object inverted
+    if {$kind eq "pin" && [[$object getMTerm] getName] eq "SCD"} {
+      lappend loads [list [$object getInst] $inverted]
+    }
+  }
+  return $loads
+}
+
+proc port_net_reaches {net port} {
+  foreach item [reached_loads $net] {
+    lassign $item kind object inverted
+    if {$kind eq "port" && [$object getName] eq $port && !$inverted} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set input ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        foreach name {CLK A} {
+          if {[[$other getInst] findITerm $name] ne "NULL"} {
+            set input [[$other getInst] findITerm $name]
+            break
+          }
+        }
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set target_chains [expr {3 * $lanes + 2}]
+set target_chain_least 800
+set target_chain_most 1200
+set chain_flops 0
+array unset in_chain
+set chain_lengths {}
+set chain_index 0
+while {[set in_port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
+  set name "chain $chain_index"
+  set out_port [$block findBTerm "scan_out\[$chain_index\]"]
+  if {$out_port eq "NULL" || [$out_port getNet] eq "NULL" || [$in_port getNet] eq "NULL"} {
+    fail "$name has an open scan port"
+    incr chain_index
+    continue
+  }
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      fail "scan_out\[$chain_index\] is still tied"
+    }
+  }
+  set loads [scan_loads [$in_port getNet]]
+  set length 0
+  set sources {}
+  set last ""
+  while {[llength $loads] == 1} {
+    lassign [lindex $loads 0] inst inverted
+    if {$inverted} {
+      fail "$name reaches [$inst getName] inverted"
+    }
+    if {[info exists in_chain($inst)]} {
+      fail "$name loops back to [$inst getName]"
+      break
+    }
+    set in_chain($inst) $chain_index
+    incr length
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source ni $sources} {
+      lappend sources $source
+    }
+    set last $inst
+    set loads [scan_loads [[$inst findITerm Q] getNet]]
+  }
+  if {[llength $loads] > 1} {
+    fail "$name forks after [expr {$last eq {} ? {its scan input} : [$last getName]}] into [llength $loads] scan inputs"
+  } elseif {$last eq "" || ![port_net_reaches [[$last findITerm Q] getNet] "scan_out\[$chain_index\]"]} {
+    fail "$name does not reach scan_out\[$chain_index\]"
+  }
+  if {$last ne "" && [regexp {(^|\.)stage1(\[\d+\])?\$} [string map {\\ {} / .} [$last getName]]]} {
+    fail "$name ends on the synchronizer's first stage [$last getName]"
+  }
+  if {[llength $sources] > 1} {
+    fail "$name mixes clock domains: $sources"
+  }
+  if {$sources ne "ring_clk" && ($length < $target_chain_least || $length > $target_chain_most)} {
+    fail "$name has $length flip-flops, outside $target_chain_least to $target_chain_most"
+  }
+  lappend chain_lengths "$length ([join $sources])"
+  incr chain_flops $length
+  incr chain_index
+}
+set unchained 0
+set first_unchained ""
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && ![info exists in_chain($inst)]} {
+    incr unchained
+    if {$first_unchained eq ""} {
+      set first_unchained [$inst getName]
+    }
+  }
+}
+note "scan chains $chain_index: [join $chain_lengths {, }]"
+note "flip-flops in chains $chain_flops, outside every chain $unchained"
+if {$chain_index != $target_chains} {
+  fail "$chain_index scan chains, the block has $target_chains"
+}
+if {$unchained > 0} {
+  fail "$unchained scan flip-flops are in no chain, first $first_unchained"
+}
+if {$chain_index > 0 && [lindex [split [lindex $chain_lengths end] "()"] 1] ne "ring_clk"} {
+  fail "the last chain is not the ring_clk chain that the constraints expect"
 }
 
 # padding

@@ -140,10 +140,12 @@ foreach name {VDD VSS} {
       set landing [expr {round(($reserved_offset + $track * $reserved_pitch) * $dbu)}]
 
       # at the ends of a strap the landing turns inward, so that the via's pad stays on the strap
-      if {$landing - $top_pad_half < $strap_low || $landing + $top_pad_half > $strap_high} {
-        set track [expr {$track < $rail_track ? $track + $reserved_every : $track - $reserved_every}]
-        set landing [expr {round(($reserved_offset + $track * $reserved_pitch) * $dbu)}]
+      if {$landing + $top_pad_half > $strap_high} {
+        set track [expr {$track - $reserved_every}]
+      } elseif {$landing - $top_pad_half < $strap_low} {
+        set track [expr {$track + $reserved_every}]
       }
+      set landing [expr {round(($reserved_offset + $track * $reserved_pitch) * $dbu)}]
       foreach cut_name {Via1_XX Via2_XX Via3_XX} {
         odb::dbSBox_create $swire $via($cut_name) $x $y STRIPE
       }

@@ -59,22 +59,18 @@ foreach {group region} $fences {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
-global_placement -density $place_density -skip_initial_place
+
+# the second placement judges congestion with the router's own layer adjustments
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density $place_density -skip_initial_place -routability_driven
 set global_seconds [expr {[clock seconds] - $start}]
 
-# repair and legalize
-estimate_parasitics -placement
-repair_design
-detailed_placement
-check_placement
-set repair_seconds [expr {[clock seconds] - $start - $global_seconds}]
-
-# timing at the slow corner
-estimate_parasitics -placement
-set file [open $reports/place_timing.rpt w]
-puts $file "worst slack [format %.3f [sta::worst_slack -max]] ns"
-puts $file "total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
-close $file
+# scan chains and the scan_en tree, by location
+source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
+set scan_seconds [expr {[clock seconds] - $start - $global_seconds}]
 
 proc unit_of_pin {pin} {
   if {[get_property $pin is_port]} {
@@ -83,6 +79,51 @@ proc unit_of_pin {pin} {
   set unit [unit_of_name [get_full_name [get_property $pin instance]]]
   return [expr {$unit eq "" ? "top" : $unit}]
 }
+
+# worst slack, failing endpoints and their total by unit, over the endpoints within a nanosecond
+proc report_units {file title} {
+  array set worst {}
+  array set total {}
+  array set failing {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 -slack_max 1.0] {
+    set slack [get_property $path_end slack]
+    set unit [unit_of_pin [get_property $path_end endpoint]]
+    if {![info exists worst($unit)]} {
+      set worst($unit) $slack
+      set total($unit) 0.0
+      set failing($unit) 0
+    }
+    set worst($unit) [expr {min($worst($unit), $slack)}]
+    if {$slack < 0} {
+      set total($unit) [expr {$total($unit) + $slack}]
+      incr failing($unit)
+    }
+  }
+  puts $file [format "\n%-24s %9s %10s %9s" $title worst total failing]
+  foreach unit [lsort [array names worst]] {
+    puts $file [format "%-24s %9.3f %10.3f %9d" $unit $worst($unit) $total($unit) $failing($unit)]
+  }
+}
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+set before_repair [open $reports/place_units.rpt w]
+puts $before_repair "worst slack before setup repair [format %.3f [sta::worst_slack -max]] ns"
+report_units $before_repair "unit before repair"
+close $before_repair
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement
+set repair_seconds [expr {[clock seconds] - $start - $global_seconds - $scan_seconds}]
+
+# timing at the slow corner
+estimate_parasitics -placement
+set file [open $reports/place_timing.rpt w]
+puts $file "worst slack [format %.3f [sta::worst_slack -max]] ns"
+puts $file "total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+close $file
 
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
@@ -95,7 +136,9 @@ foreach item $ends {
   lassign $item slack from to
   puts $file [format "%9.3f %-7s %-7s %s -> %s" $slack [unit_of_pin $from] [unit_of_pin $to] [get_full_name $from] [get_full_name $to]]
 }
+report_units $file "unit after repair"
 close $file
+
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $reports/place_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $reports/place_hold.rpt
@@ -105,9 +148,6 @@ write_db $out/4_place.odb
 write_def $out/4_place.def
 
 # congestion estimate
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set route_start [clock seconds]
 if {[catch {global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt} result]} {
   puts "place: global route estimate stopped: $result"
@@ -182,6 +222,6 @@ close $file
 
 
 set file [open $reports/place_runtime.rpt w]
-puts $file "global placement $global_seconds s, repair and legalization $repair_seconds s, global route estimate $route_seconds s"
+puts $file "global placement $global_seconds s, scan $scan_seconds s, repair and legalization $repair_seconds s, global route estimate $route_seconds s"
 close $file
 
