@@ -181,6 +181,7 @@ module lane #(
     .clear         (assign_now),
     .replay_start  (replay_start),
     .replay_collide(replay_collide),
+    .sample_strobe (strobe),
     .collide_fwp   (collide_fwp),
     .keep_estimate (bit_sync | frame_found),
     .cfg_kp        (cfg_kp),

@@ -4,6 +4,7 @@ module lane_loop (
   input  logic               clear,
   input  logic               replay_start,
   input  logic               replay_collide,
+  input  logic               sample_strobe,
   input  logic [31:0]        collide_fwp,
   input  logic               keep_estimate,
   input  logic [4:0]         cfg_kp,
@@ -61,6 +62,7 @@ module lane_loop (
   logic        integ_valid;
   logic        ready;
   logic        replay_hold;
+  logic        held_launch;
   logic        live_launch;
   logic        loop_clear;
   logic [9:0]  reacq_count;
@@ -74,8 +76,10 @@ module lane_loop (
                & ~data_ready & ~capture_valid & ~pp_valid & ~sum_valid & ~err_valid & ~integ_valid;
 
   // a sample that arrives while a replay runs or drains waits in the holding register
+  // after the drain it goes in on a bus strobe, so its bit sync ends before the next strobe
   assign replay_hold = replay_start | (replaying & ~ready);
-  assign live_launch = ~clear & (z_arrive | held) & ~replay_hold;
+  assign held_launch = held & sample_strobe;
+  assign live_launch = ~clear & (z_arrive | held_launch) & ~replay_hold;
 
   // buffer control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +110,7 @@ module lane_loop (
       ram_enable  <= read_issue | write_issue;
       ram_write   <= write_issue;
       reacq_valid <= ready;
-      held        <= (held | z_arrive) & replay_hold;
+      held        <= (held | z_arrive) & ~live_launch;
 
       if (read_issue) begin
         ram_address  <= read_address;
@@ -299,7 +303,7 @@ module lane_loop (
   logic [31:0] proportional_term;
   logic [31:0] integ_term;
 
-  assign advance           = data_ready | ((z_arrive | held) & ~(replaying & ~ready));
+  assign advance           = data_ready | ((z_arrive | held_launch) & ~(replaying & ~ready));
   assign correction_arrive = integ_valid;
   assign advance_term      = advance ? fwp : 32'd0;
   assign proportional_term = correction_arrive ? proportional_delayed : 32'd0;
