@@ -71,7 +71,17 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+case=workload",
+      "+case=bitsync",
+      "+case=collide",
+      "+case=late",
+      "+case=replay",
+      "+case=twiddle",
+      "+case=records",
+      "+case=resets",
+      "+case=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/otranto_model.py",
