@@ -79,3 +79,16 @@ check-floorplan: $(OUT)/4_place.odb
 
 clean:
 	rm -rf $(OUT)
+
+# continuous integration: model tests, function checks, the flow as far as it routes, early sign-off
+# and the own checks; a miss passes only where signoff/pending lists it
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+.PHONY: ci
+ci:
+	python3 -m pytest model -q -p no:cacheprovider
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-function -j $(THREADS)
+	$(MAKE) grt
+	scripts/listed_miss.sh targets $(MAKE) check-floorplan
+	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
+	scripts/listed_miss.sh route $(MAKE) route
+	scripts/listed_miss.sh eqcheck $(MAKE) eqcheck
