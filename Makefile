@@ -89,6 +89,6 @@ ci:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-function -j $(THREADS)
 	$(MAKE) grt
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
-	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
+	$(SIGNOFF) --early $(OUT)/synth/$(DESIGN).v --out $(BUILD)/signoff/ci-early -j $(THREADS)
 	scripts/listed_miss.sh route $(MAKE) route
 	scripts/listed_miss.sh eqcheck $(MAKE) eqcheck
