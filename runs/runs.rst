@@ -29,3 +29,23 @@ parasitics.
      - not run
      - not run
      - 3.27
+   * - :doc:`02 <02_four_lane_placement>`
+     - 11257ad
+     - 4
+     - placement
+     - -1.704
+     - -130.4
+     - not judged
+     - not run
+     - not run
+     - 1.93
+   * - :doc:`03 <03_clock_tree_and_global_route>`
+     - d878add
+     - 4
+     - global route
+     - +0.276
+     - 0
+     - +0.072
+     - 28
+     - not run
+     - 1.98
