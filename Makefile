@@ -91,4 +91,4 @@ ci:
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	$(SIGNOFF) --early $(OUT)/synth/$(DESIGN).v --out $(BUILD)/signoff/ci-early -j $(THREADS)
 	scripts/listed_miss.sh route $(MAKE) route
-	scripts/listed_miss.sh eqcheck $(MAKE) eqcheck
+	scripts/listed_miss.sh equivalence $(MAKE) equivalence
