@@ -44,3 +44,6 @@ eqcheck: $(EQ_NETLIST) $(OUT)/synth/$(DESIGN).v
 	sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@LIBERTY@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status; }
+
+.PHONY: equivalence
+equivalence: eqcheck
