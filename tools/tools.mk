@@ -20,7 +20,7 @@ $(OUT)/synth/$(DESIGN).v: tools/synth.tcl $(SYNTH_SDC) constraints/$(DESIGN)_com
 	rm -rf $(OUT)/synth/stages
 	gatesyn --no-guess --allow GUESS-223 tools/synth.tcl $(OUT)/synth $(LANES) $(THREADS) $(SYNTH_SDC) $(SYNTH_RTL) \
 		> $(OUT)/synth/synth.log 2>&1 || { tail -20 $(OUT)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(OUT)/synth/synth.log
+	@grep -h "FLOW-040" $(OUT)/synth/synth.log || true
 	@cat $(OUT)/synth/cell_counts.txt
 
 # equivalence against the RTL
