@@ -54,7 +54,7 @@ $(OUT)/3_pdn.odb: flow/pdn.tcl $(COMMON_TCL) $(OUT)/2_scan.odb $(RULES)/padding.
 	$(call stage,flow/pdn.tcl,3_pdn,pdn)
 	@cat $(REPORTS)/pdn.rpt
 
-$(OUT)/4_place.odb: flow/place.tcl flow/units.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(COMMON_TCL) \
+$(OUT)/4_place.odb: flow/place.tcl flow/units.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/scan_enable.tcl $(COMMON_TCL) \
 		$(OUT)/3_pdn.odb $(SDC_FILES)
 	$(call stage,flow/place.tcl,4_place,place)
 	@cat $(REPORTS)/place_runtime.rpt $(REPORTS)/place_regions.rpt

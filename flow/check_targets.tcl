@@ -474,30 +474,7 @@ proc port_net_reaches {net port} {
   return 0
 }
 
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set input ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        foreach name {CLK A} {
-          if {[[$other getInst] findITerm $name] ne "NULL"} {
-            set input [[$other getInst] findITerm $name]
-            break
-          }
-        }
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+source flow/clock_source.tcl
 
 set target_chains [expr {3 * $lanes + 2}]
 set target_chain_least 800
