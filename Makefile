@@ -14,7 +14,7 @@ LOGS        := $(OUT)/logs
 REPORTS     := $(OUT)/reports
 UTILIZATION ?=
 IMAGE_TOOL  ?= openroad -exit -no_init
-FLOW_ENV     = LANES=$(LANES) THREADS=$(THREADS) OUT=$(OUT) RULES=$(RULES) UTILIZATION=$(UTILIZATION)
+FLOW_ENV     = LANES=$(LANES) THREADS=$(THREADS) OUT=$(OUT) RULES=$(RULES) UTILIZATION=$(UTILIZATION) $(PNR_HOOKS)
 COMMON_TCL  := flow/settings.tcl
 SDC_FILES   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
 
@@ -25,8 +25,8 @@ define stage
 	@grep -h "^$(3):" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: all synth rules floorplan scan pdn place cts grt route image check-floorplan clean
-all: place
+.PHONY: all synth rules floorplan scan pdn place cts grt route final gds image check-floorplan compliance clean
+all: gds
 
 synth: $(OUT)/synth/$(DESIGN).v
 rules: $(RULES)/padding.tcl
@@ -37,7 +37,9 @@ place: $(OUT)/4_place.odb $(REPORTS)/place.png
 cts: $(OUT)/5_cts.odb
 grt: $(OUT)/6_grt.odb
 route: $(OUT)/7_route.odb
-image: $(REPORTS)/place.png
+final: $(OUT)/8_final.odb
+gds: $(OUT)/final.gds $(REPORTS)/route.png
+image: $(REPORTS)/place.png $(REPORTS)/route.png
 
 $(RULES)/padding.tcl: flow/rules.tcl $(COMMON_TCL)
 	$(call stage,flow/rules.tcl,0_rules,rules)
@@ -63,11 +65,26 @@ $(OUT)/4_place.odb: flow/place.tcl flow/units.tcl flow/scan_stitch.tcl flow/cloc
 $(OUT)/5_cts.odb: flow/cts.tcl $(COMMON_TCL) $(OUT)/4_place.odb $(SDC_FILES)
 	$(call stage,flow/cts.tcl,5_cts,cts)
 
-$(OUT)/6_grt.odb: flow/grt.tcl $(COMMON_TCL) $(OUT)/5_cts.odb $(SDC_FILES)
+$(OUT)/6_grt.odb: flow/grt.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/5_cts.odb $(SDC_FILES)
 	$(call stage,flow/grt.tcl,6_grt,grt)
 
-$(OUT)/7_route.odb: flow/route.tcl $(COMMON_TCL) $(OUT)/6_grt.odb $(SDC_FILES)
+$(OUT)/7_route.odb: flow/route.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/6_grt.odb $(SDC_FILES)
 	$(call stage,flow/route.tcl,7_route,route)
+
+$(OUT)/8_final.odb: flow/final.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/7_route.odb $(SDC_FILES)
+	$(call stage,flow/final.tcl,8_final,final)
+	@cat $(REPORTS)/final.rpt
+
+SRAM_MASTERS := $(foreach size,$(MACRO_SIZES),RM_IHPSG13_1P_$(size)_c2_bm_bist)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
+	$(PYTHON) flow/gds.py $(OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) > $(LOGS)/gds.log 2>&1 \
+		|| { tail -25 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+$(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
+	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
+		|| { tail -25 $(LOGS)/route_image.log; exit 1; }
 
 $(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/image.log 2>&1 \
@@ -76,6 +93,10 @@ $(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
 check-floorplan: $(OUT)/4_place.odb
 	$(FLOW_ENV) $(PNR) flow/check_targets.tcl > $(LOGS)/check_targets.log 2>&1; status=$$?; \
 		grep -h "^check:" $(LOGS)/check_targets.log || tail -25 $(LOGS)/check_targets.log; exit $$status
+
+compliance: $(OUT)/8_final.odb flow/compliance.tcl
+	$(FLOW_ENV) $(PNR) flow/compliance.tcl > $(LOGS)/compliance.log 2>&1; status=$$?; \
+		grep -h "^compliance:" $(LOGS)/compliance.log || tail -25 $(LOGS)/compliance.log; exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -294,12 +294,16 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $itr $wire
+  while {[odb::dbWireShapeItr_next $itr $shape]} {
+    if {![odb::dbShape_isVia $shape] && [[odb::dbShape_getTechLayer $shape] getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
+  odb::delete_dbShape $shape
+  odb::delete_dbWireShapeItr $itr
 }
 note "signal wire shapes above $target_signal_top: $high_wires"
 if {$high_wires > 0} {

@@ -38,7 +38,7 @@ proc place_cell {inst x y} {
 
 proc add_buffer {name master input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net

@@ -42,11 +42,14 @@ proc timing_line {file title} {
 }
 
 # routing
+source flow/clock_source.tcl
+set clock_trunks [lmap net [clock_trunk_nets $block] {$net getName}]
+source_hook clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $reports/grt_congestion.rpt
-global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt
 set overflow [overflow_of $reports/grt_congestion.rpt]
 set route_seconds [expr {[clock seconds] - $start}]
 
@@ -97,26 +100,14 @@ write_guides $out/6_grt.guide
 
 # clock nets above the leaves, by their guides: a guide on Metal2 or Metal3 longer than one
 # gcell is wire below the clock layers, where pin access alone spans a single gcell
-proc drives_clock_cell {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    set cell [get_lib_cells -quiet */[$master getName]]
-    if {[string match *lgcp* [$master getName]] ||
-        ($cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]))} {
-      return 1
-    }
-  }
-  return 0
-}
-
 array unset clock_kind
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    set clock_kind([$net getName]) [expr {[drives_clock_cell $net] ? "upper" : "leaf"}]
+    set clock_kind([$net getName]) leaf
   }
+}
+foreach net $clock_trunks {
+  set clock_kind($net) upper
 }
 set low {upper 0 leaf 0}
 set nets {upper 0 leaf 0}

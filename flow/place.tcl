@@ -105,7 +105,8 @@ proc report_units {file title} {
   }
 }
 
-# repair and legalize
+# repair and legalize, with a buffer at every functional port so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

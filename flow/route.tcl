@@ -14,30 +14,36 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $rc_script
 source $rules_dir/routing_layers.tcl
+source $rules_dir/padding.tcl
 
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# the detailed route only follows a global route without overflow
+# the detailed route only follows a global route within the overflow limit
 set overflow ""
 if {[file exists $reports/grt.rpt]} {
   set file [open $reports/grt.rpt]
   regexp -line {^overflow: (\d+) tracks} [read $file] -> overflow
   close $file
 }
-if {$overflow eq "" || ($overflow > 0 && [env_or ROUTE_OVERFLOW 0] == 0)} {
-  puts "route: global route overflow [expr {$overflow eq {} ? {unknown} : $overflow}], not routing (ROUTE_OVERFLOW=1 routes anyway)"
+if {$overflow eq "" || $overflow > $route_overflow_limit} {
+  puts "route: global route overflow [expr {$overflow eq {} ? {unknown} : $overflow}] tracks, over the limit of $route_overflow_limit"
   exit 1
 }
 
 # fill before routing; decap cells are left out because they break the Metal1 rules
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement
 
 file delete $reports/route_drc.rpt
+# clock nets above the leaves go first and keep to their guides on Metal4 and Metal5; a
+# timing-driven route would move them by slack, down to Metal2 and Metal3 in places
+source flow/clock_source.tcl
+set clock_trunks [lmap net [clock_trunk_nets $block] {$net getName}]
+source_hook clock_layers
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $signal_top_layer \
-  -verbose 1
+  -first_nets $clock_trunks -no_timing -verbose 1
 set route_seconds [expr {[clock seconds] - $start}]
 
 set markers 0

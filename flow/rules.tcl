@@ -109,13 +109,28 @@ proc reserved_shapes {block} {
         }
       }
     }
+    # routed vias count by their whole outline, which holds their pad on the layer
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] eq $layer} {
-          lappend spans [list [$net getName] [$shape yMin] [$shape yMax]]
+      set itr [odb::new_dbWireShapeItr]
+      set shape [odb::new_dbShape]
+      odb::dbWireShapeItr_begin $itr $wire
+      while {[odb::dbWireShapeItr_next $itr $shape]} {
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $shape]
+          }
+          if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} {
+            continue
+          }
+        } elseif {[odb::dbShape_getTechLayer $shape] ne $layer} {
+          continue
         }
+        lappend spans [list [$net getName] [odb::dbShape_yMin $shape] [odb::dbShape_yMax $shape]]
       }
+      odb::delete_dbShape $shape
+      odb::delete_dbWireShapeItr $itr
     }
   }
   foreach bterm [$block getBTerms] {

@@ -5,10 +5,21 @@ proc env_or {name default} {
   return $default
 }
 
+# a tool's own commands come in through hook files named by HOOK_<NAME>, and a flow without
+# them runs on plain commands
+proc source_hook {name} {
+  set path [env_or HOOK_[string toupper $name] ""]
+  if {$path ne ""} {
+    uplevel #0 [list source $path]
+  }
+}
+
 # kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow's platform views of the kit, which name the via rules as the sign-off reads them
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -20,7 +31,12 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 
 # build
@@ -70,4 +86,11 @@ set strap_offset_tm1 13.6
 # placement
 set place_density 0.70
 set func_sdc [env_or FUNC_SDC constraints/otranto_func.sdc]
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}]
+
+# routing
+# a few single-track overflows beside the channelizer column are left to the detailed router,
+# which clears them; more than this stops the flow before detailed routing
+set route_overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 10]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_hold_margin 0.1
