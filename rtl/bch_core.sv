@@ -108,6 +108,7 @@ module bch_core #(
   logic [M-1:0] product;
   logic [M-1:0] syndrome_term;
   logic [M-1:0] previous_term;
+  logic [M-1:0] locator_term;
   int syndrome_index;
 
   always_comb begin
@@ -124,12 +125,18 @@ module bch_core #(
         previous_term = previous[i-1];
       end
     end
+    locator_term = '0;
+    for (int i = 0; i <= T; i++) begin
+      if (int'(index) == i) begin
+        locator_term = locator[i];
+      end
+    end
     if (state == DELTA) begin
-      operand_a = locator[index];
+      operand_a = locator_term;
       operand_b = syndrome_term;
     end else if (!phase) begin
       operand_a = gamma;
-      operand_b = locator[index];
+      operand_b = locator_term;
     end else begin
       operand_a = delta;
       operand_b = previous_term;
@@ -235,7 +242,7 @@ module bch_core #(
           end else begin
             // descending index keeps previous[index-1] unwritten until it is used
             locator[index] <= scaled ^ product;
-            previous[index] <= change ? locator[index] : previous_term;
+            previous[index] <= change ? locator_term : previous_term;
             phase <= 1'b0;
             if (index == '0) begin
               if (change) begin
