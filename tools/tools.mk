@@ -1,4 +1,7 @@
 PNR = laypnr -exit -no_init -threads $(THREADS)
+# the router's own per-net layer command, sourced by the flow as a hook
+PNR_HOOKS = HOOK_CLOCK_LAYERS=tools/clock_layers.tcl
+HOOK_FILES = tools/clock_layers.tcl
 SIM = poppy
 
 SYNTH_RTL := $(or $(RTL),$(wildcard rtl/*.sv))
@@ -30,20 +33,32 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+EQ_JOB = sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@LIBERTY@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|"
 
-# the reference has no scan_out, so the netlist copy keeps it only as an unread wire
+# the reference has no scan_out, so each netlist copy keeps it only as an unread wire
+EQ_DROP_SCAN_OUT = perl -0pe 's/(module\s+$(DESIGN)\s*\([^;]*?)(?:,\s*scan_out\b|\bscan_out\s*,)/$$1/s; \
+	s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m'
+
+# a layout netlist that fails is compared with the synthesized one register by register, which
+# names the differing registers in seconds where the search against the RTL only runs out of time
 eqcheck: $(EQ_NETLIST) $(OUT)/synth/$(DESIGN).v
 	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/netlists/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
 		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL) > $(EQ_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	perl -0pe 's/(module\s+$(DESIGN)\s*\([^;]*?)(?:,\s*scan_out\b|\bscan_out\s*,)/$$1/s; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
-		$(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	$(EQ_DROP_SCAN_OUT) $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	$(EQ_DROP_SCAN_OUT) $(OUT)/synth/$(DESIGN).v > $(EQ_DIR)/netlists/in/synthesized.v
 	cp -r $(OUT)/synth/stages $(EQ_DIR)/in/stages
-	sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@LIBERTY@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	$(EQ_JOB) tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	$(EQ_JOB) tools/eqcheck_netlists.yaml > $(EQ_DIR)/netlists/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-		grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status; }
+		grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
+		if [ $$status -ne 0 ] && ! cmp -s in/netlist.v netlists/in/synthesized.v; then \
+			echo "against the synthesized netlist:"; cp in/netlist.v netlists/in/netlist.v; \
+			cd netlists && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+			grep -h "points that differ\|suspect\|Verdict" eqcheck.out || tail -20 eqcheck.out; fi; \
+		exit $$status; }
 
 .PHONY: equivalence
 equivalence: eqcheck

@@ -1,0 +1,70 @@
+# own checks of the layout: scan shift and power-up simulation, clock insertion and skew
+CHECK_OUT ?= $(BUILD)/checks
+CHECK_DB ?= $(lastword $(wildcard $(addprefix $(OUT)/,5_cts.odb 6_grt.odb 7_route.odb 8_final.odb)))
+CHECK_THREADS ?= $(THREADS)
+CHECK_ENV = OUT=$(CHECK_OUT) LANES=$(LANES) THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB)
+
+CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,$(MACRO_SIZES),$(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+CHECK_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+.PHONY: checks scan-shift power-up power-up-netlist clock-tree checks-force
+
+checks: scan-shift power-up power-up-netlist clock-tree
+
+# netlist of the database; SCAN_BREAK=CHAIN:FLOP leaves one flip-flop out, to see the shift check fail
+SCAN_BREAK ?=
+CHECK_NETLIST := $(CHECK_OUT)/netlist/$(DESIGN)$(if $(SCAN_BREAK),_broken).v
+
+# the database is not a prerequisite, so that a check never starts the flow; its path and
+# time stamp are compared instead
+$(CHECK_OUT)/netlist/source.txt: checks-force
+	@test -f "$(CHECK_DB)" || { echo "checks: no database to check (CHECK_DB)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$(CHECK_DB) $$(stat -c %Y $(CHECK_DB)) $(SCAN_BREAK)" | cmp -s - $@ \
+		|| echo "$(CHECK_DB) $$(stat -c %Y $(CHECK_DB)) $(SCAN_BREAK)" > $@
+
+$(CHECK_NETLIST): scripts/scan_shift/write_netlist.tcl flow/settings.tcl $(CHECK_OUT)/netlist/source.txt
+	$(CHECK_ENV) NETLIST=$@ SCAN_BREAK=$(SCAN_BREAK) $(PNR) scripts/scan_shift/write_netlist.tcl \
+		> $(CHECK_OUT)/netlist/netlist.log 2>&1 || { tail -20 $(CHECK_OUT)/netlist/netlist.log; exit 1; }
+	@grep -h "^netlist:" $(CHECK_OUT)/netlist/netlist.log
+
+# every chain shifted with 0101... and zeros, lengths and clocks from the stitching report
+scan-shift: $(CHECK_NETLIST) tb/scan_shift_tb.sv $(OUT)/reports/scan_chains.rpt
+	@mkdir -p $(CHECK_OUT)/scan
+	awk 'NR > 1 {printf "+length_%d=%d\n+clock_%d=%s\n", $$1, $$3, $$1, $$2}' $(OUT)/reports/scan_chains.rpt \
+		> $(CHECK_OUT)/scan/chains.f
+	cd $(CHECK_OUT)/scan && $(CHECK_SIM) --top scan_shift_tb -f chains.f $(abspath tb/scan_shift_tb.sv) \
+		$(abspath $(CHECK_NETLIST)) $(CELL_MODELS) $(SRAM_MODELS) > shift.log 2>&1; \
+		status=$$?; grep -h "^scan:\|^ERROR" shift.log || tail -20 shift.log; exit $$status
+
+# from an unknown state through the shortest resets; POWER_UP_ARGS=+inject_x_ns=T drives an unknown frame flag
+POWER_UP_ARGS ?=
+POWER_UP_FILES = $(abspath tb/power_up_tb.sv) +twiddle=$(abspath tests/cases/twiddle.hex) $(POWER_UP_ARGS)
+
+power-up: tb/power_up_tb.sv $(SYNTH_RTL)
+	@mkdir -p $(CHECK_OUT)/power_up
+	@echo "power-up: RTL"
+	cd $(CHECK_OUT)/power_up && $(CHECK_SIM) --top power_up_tb $(POWER_UP_FILES) $(abspath $(SYNTH_RTL)) \
+		$(abspath tests/models/sg13g2_slgcp_1.v) $(SRAM_MODELS) > rtl.log 2>&1; \
+		status=$$?; grep -h "^power-up:\|^ERROR" rtl.log || tail -20 rtl.log; exit $$status
+
+power-up-netlist: tb/power_up_tb.sv $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_OUT)/power_up
+	@echo "power-up: netlist of $(CHECK_DB)"
+	cd $(CHECK_OUT)/power_up && $(CHECK_SIM) --top power_up_tb $(POWER_UP_FILES) $(abspath $(CHECK_NETLIST)) \
+		$(CELL_MODELS) $(SRAM_MODELS) > netlist.log 2>&1; \
+		status=$$?; grep -h "^power-up:\|^ERROR" netlist.log || tail -20 netlist.log; exit $$status
+
+# one corner a session; INSERTION_LIMIT, SKEW_LIMIT, CHECK_SPEF and CLOCK_WIRES pass through
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_ENV = $(CHECK_ENV) $(foreach name,INSERTION_LIMIT SKEW_LIMIT CHECK_SPEF CLOCK_WIRES,$(if $($(name)),$(name)=$($(name))))
+
+clock-tree: scripts/clock_tree.tcl flow/settings.tcl
+	@test -f "$(CHECK_DB)" || { echo "checks: no database to check (CHECK_DB)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)/clock
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		$(CLOCK_ENV) CORNER=$$corner $(PNR) scripts/clock_tree.tcl > $(CHECK_OUT)/clock/$$corner.log 2>&1 || status=1; \
+		grep -h "^clock:" $(CHECK_OUT)/clock/$$corner.log || { tail -20 $(CHECK_OUT)/clock/$$corner.log; status=1; }; \
+	done; exit $$status
