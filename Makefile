@@ -8,6 +8,7 @@ OUT     := $(BUILD)/$(DESIGN)
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 include tools/tools.mk
+include tools/checks.mk
 
 RULES       := $(BUILD)/rules
 LOGS        := $(OUT)/logs
@@ -101,15 +102,22 @@ compliance: $(OUT)/8_final.odb flow/compliance.tcl
 clean:
 	rm -rf $(OUT)
 
-# continuous integration: model tests, function checks, the flow as far as it routes, early sign-off
-# and the own checks; a miss passes only where signoff/pending lists it
+# continuous integration: model tests, function checks beside the flow to the routed GDS, early
+# sign-off on the placed DEF and the own checks; a miss passes only where signoff/pending lists it
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
 	python3 -m pytest model -q -p no:cacheprovider
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-function -j $(THREADS)
-	$(MAKE) grt
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
+		function=$$!; \
+		$(MAKE) gds; flow=$$?; \
+		wait $$function; checks=$$?; \
+		cat $(FUNCTION_LOG); \
+		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
-	$(SIGNOFF) --early $(OUT)/synth/$(DESIGN).v --out $(BUILD)/signoff/ci-early -j $(THREADS)
-	scripts/listed_miss.sh route $(MAKE) route
-	scripts/listed_miss.sh equivalence $(MAKE) equivalence
+	scripts/listed_miss.sh compliance $(MAKE) compliance
+	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
+	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
+	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v

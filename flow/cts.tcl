@@ -290,6 +290,8 @@ proc group_spread {name} {
 
 set padding_step 0.1
 array unset padded
+# the target is the latest subtree of the first round, and a subtree gets whole steps below it
+# only, so that later rounds never lift the latest one and with it the insertion delay
 for {set round 0} {$round < 3} {incr round} {
   array unset middle
   set latest 0.0
@@ -298,11 +300,14 @@ for {set round 0} {$round < 3} {incr round} {
     set middle($name) [expr {($low + $high) / 2}]
     set latest [expr {max($latest, $middle($name))}]
   }
+  if {$round == 0} {
+    set target $latest
+  }
   set added 0
   foreach name [lsort [array names group_input]] {
     set pin $group_input($name)
     set input [$pin getNet]
-    set count [expr {int(round(($latest - $middle($name)) / $padding_step))}]
+    set count [expr {max(0, int(floor(($target - $middle($name)) / $padding_step)))}]
     set box [[$pin getInst] getBBox]
     for {set i 0} {$i < $count} {incr i} {
       set index [incr padded($name)]

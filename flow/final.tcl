@@ -57,7 +57,7 @@ timing_line $file "routed"
 # the repair touched
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < $eco_hold_margin} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   set start [clock seconds]
   remove_fillers
   set sram_clocks {}
@@ -71,7 +71,7 @@ if {$setup < 0 || $hold < $eco_hold_margin} {
   set clock_trunks [lmap net [clock_trunk_nets $block] {$net getName}]
   source_hook clock_layers
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental

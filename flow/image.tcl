@@ -20,4 +20,4 @@ foreach name {VDD VSS} {
     }
   }
 }
-save_image -width 2400 [env_or IMAGE $reports/place.png]
+save_image -width [env_or IMAGE_WIDTH 2400] [env_or IMAGE $reports/place.png]

@@ -93,4 +93,5 @@ set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0
 # which clears them; more than this stops the flow before detailed routing
 set route_overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 10]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_setup_margin 0.05
 set eco_hold_margin 0.1
