@@ -26,7 +26,7 @@ define stage
 	@grep -h "^$(3):" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: all synth rules floorplan scan pdn place cts grt route final gds image check-floorplan compliance clean
+.PHONY: all synth rules floorplan scan pdn place cts grt route final gds image check-floorplan compliance reserved-probe clean
 all: gds
 
 synth: $(OUT)/synth/$(DESIGN).v
@@ -99,6 +99,11 @@ compliance: $(OUT)/8_final.odb flow/compliance.tcl
 	$(FLOW_ENV) $(PNR) flow/compliance.tcl > $(LOGS)/compliance.log 2>&1; status=$$?; \
 		grep -h "^compliance:" $(LOGS)/compliance.log || tail -25 $(LOGS)/compliance.log; exit $$status
 
+# a minimum-width Metal5 wire on every reserved track of the routed block, checked for design rules
+reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl
+	$(FLOW_ENV) $(PNR) flow/reserved_probe.tcl > $(LOGS)/reserved_probe.log 2>&1; status=$$?; \
+		grep -h "^probe:" $(LOGS)/reserved_probe.log || tail -25 $(LOGS)/reserved_probe.log; exit $$status
+
 clean:
 	rm -rf $(OUT)
 
@@ -118,6 +123,7 @@ ci:
 		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	scripts/listed_miss.sh compliance $(MAKE) compliance
+	scripts/listed_miss.sh reserved-probe $(MAKE) reserved-probe
 	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v
