@@ -26,7 +26,8 @@ in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and 
 so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
-The synthesized netlists give these outlines (the rows for 8 and 10 lanes are from an earlier RTL):
+The synthesized netlists give these outlines (the rows for 8 and 10 lanes are from an earlier RTL,
+and the row for 4 lanes is the frozen RTL's):
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +39,11 @@ The synthesized netlists give these outlines (the rows for 8 and 10 lanes are fr
      - core (um)
      - die (mm2)
    * - 4
-     - 127,658
-     - 1.982
+     - 127,800
+     - 1.985
      - 0.728
-     - 2560.80 x 1708.56
-     - 4.468
+     - 2562.24 x 1708.56
+     - 4.471
    * - 8
      - 223,193
      - 3.378

@@ -393,3 +393,11 @@ Sizing
 units, 218,656 cells at eight lanes, whose outline at 62% utilization broke the 7 mm2 limit.
 Among the values 4 to 10 whose macros fit, four lanes (119,396 cells) come nearest the planned
 100,000, so ``LANES`` is 4. The design accepts at most four concurrent bursts.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1eb578a``. Its scan netlist of 127,800 cells and nine SRAMs fills
+62% of a core of 2,562.24 x 1,708.56 um (4.378 mm2), in a die of 2,582.40 x 1,731.24 um
+(4.471 mm2) with the 1.5 to 1 aspect ratio of the floorplan. A later change of the RTL needs a
+reason from a sign-off report, a review or a failing test, and is recorded with that reason.
