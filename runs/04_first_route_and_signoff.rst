@@ -1,6 +1,6 @@
-=====================================
+====================================
 Run 04: first detailed route and GDS
-=====================================
+====================================
 
 Commit ``11b732b``, ``LANES = 4``, 127,658 synthesized cells, 8 threads. The flow now runs to a
 routed and filled block, a final stage that repairs on extracted wires at the slow and fast corners,

@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow on the full block. Timing is at the slow corner with the
 ``func`` constraints, 5% derates and 235 ps setup uncertainty; placement figures use estimated
-parasitics.
+parasitics, and from run 04 on the figures are the routed repair's, on extracted wires, with hold
+at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,23 @@ parasitics.
      - 28
      - not run
      - 1.98
+   * - :doc:`04 <04_first_route_and_signoff>`
+     - 11b732b
+     - 4
+     - GDS, sign-off in part
+     - +0.130
+     - 0
+     - +0.097 (fast)
+     - 3
+     - 0
+     - 2.11
+   * - :doc:`05 <05_frozen_rtl_route>`
+     - 1cd62bb
+     - 4
+     - GDS, sign-off
+     - +0.184
+     - 0
+     - +0.097 (fast)
+     - 4
+     - 0
+     - 2.11
