@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import random
 import sys
@@ -71,9 +72,9 @@ class Emitter:
 
     def describe(self):
         if self.kind == "carrier":
-            return "%s carrier bin %d%+d/8 amp %d samples %d..%d" % (
+            return "%s carrier bin %d%+g/8 amp %d samples %d..%d" % (
                 self.name, self.m, self.eighths, self.amplitude, self.start, self.start + self.length)
-        return "%s beacon bin %d%+d/8 amp %d %s %s pdf1 %s pdf2 %s start %d" % (
+        return "%s beacon bin %d%+g/8 amp %d %s %s pdf1 %s pdf2 %s start %d" % (
             self.name, self.m, self.eighths, self.amplitude, "long" if self.long_message else "short",
             "self-test" if self.self_test else "normal",
             "7" if self.uncorrectable1 else self.errors1,
@@ -124,10 +125,10 @@ def make_model(i, q):
                       threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS)
 
 
-def setup_entries():
+def setup_entries(frame_period=FRAME_PERIOD, det_frames=DET_FRAMES):
     return [
-        (0, WRITE, 0x05, FRAME_PERIOD, 0),
-        (0, WRITE, 0x06, DET_FRAMES, 0),
+        (0, WRITE, 0x05, frame_period, 0),
+        (0, WRITE, 0x06, det_frames, 0),
         (0, WRITE, 0x07, THRESHOLD, 0),
         (0, WRITE, 0x08, CAPTURE, 0),
         (0, WRITE, 0x09, PLL_GAINS, 0),
@@ -335,16 +336,29 @@ def case_workload():
     emitters = [
         Emitter("W0", 300, 100, 0, 6000, long_message=long_, errors1=1, uncorrectable2=True),
         Emitter("W1", 700, -150, 4, 6000, long_message=long_, self_test=True, errors1=3, errors2=2),
-        Emitter("W2", 8700, 106, 3, 6000, long_message=short, self_test=True, errors1=2),
+        Emitter("W2", 8700, 106, 2.25, 6000, long_message=short, self_test=True, errors1=2),
         Emitter("W3", 9100, -142, 4, 5500, long_message=short, uncorrectable1=True),
         Emitter("X0", 30000, 94, 0, 3500, kind="carrier", length=1 << 20),
         Emitter("X1", 52000, -156, 0, 3500, kind="carrier", length=1 << 20),
         Emitter("X2", 20000, 300, 0, 4000, kind="carrier", length=40000),
+        Emitter("Y2", 17500, 112, 0, 3500, kind="carrier", length=20000),
+        Emitter("Y3", 40000, -135, 0, 3500, kind="carrier", length=20000),
     ]
     n, i, q = trimmed_length(emitters, 11)
     i, q = i[:n], q[:n]
-    model = simulate(i, q)
-    problems = check_bursts(model, emitters)
+    probe = simulate(i, q)
+    lane3 = [b for b in probe.bursts() if b["lane"] == 3 and b["collisions"]]
+    problems = []
+    writes = []
+    if lane3:
+        # lane 3's replay is still running when its collision arrives, and the collision's replay
+        # meets the next decimated sample
+        apply = lane3[0]["collisions"][0][0]
+        writes.append((strobe_before(apply), 3, 100))
+    else:
+        problems.append("no collision on lane 3")
+    model = simulate(i, q, replays=[(lane, strobe) for strobe, lane, _ in writes])
+    problems += check_bursts(model, emitters)
     if max_busy(model) < LANES:
         problems.append("never all lanes busy")
     if not any(b["collisions"] for b in model.bursts()):
@@ -357,25 +371,166 @@ def case_workload():
     waiting = [e.name for e in emitters if e.kind == "carrier" and pending_history(model, e.m)[1]]
     if not waiting:
         problems.append("no carrier collides while every lane is busy")
-    extra = "bursts while every lane is busy: %s, pending with a collision: %s" % (
-        ", ".join(concurrent), ", ".join(waiting))
-    return model, i, q, emitters, [], problems, [15, 0, 1024, 700], extra
+    lanes_replayed = sorted(set(lane for _, _, lane, _ in replay_events(model, writes)))
+    if lanes_replayed != list(range(LANES)):
+        problems.append("replays on lanes %s only" % lanes_replayed)
+    early = [b for b in model.bursts() if b["lane"] == 2 and b["collisions"]
+             and b["bases"][0][0] == "scheduler" and b["collisions"][0][1] != b["F8"]]
+    if not early:
+        problems.append("no collision on lane 2 before bit sync with a reference other than its F8")
+    entries = [(strobe, WRITE, 0x0D, lane, delay) for strobe, lane, delay in writes]
+    entries += reacq_reads(model, writes)
+    entries.sort(key=lambda entry: entry[0])
+    extra = "bursts while every lane is busy: %s, pending with a collision: %s, replays: %s" % (
+        ", ".join(concurrent), ", ".join(waiting),
+        ", ".join("%d lane %d fill %d" % (at, lane, fill) for at, _, lane, fill in replay_events(model, writes)))
+    return model, i, q, emitters, entries, problems, [15, 0, 1024, 700], extra
+
+
+def strobe_before(sample):
+    """last decimation strobe before a sample"""
+    return sample - 1 - ((sample - 1 - 63) % 64)
+
+
+def replay_events(model, writes=()):
+    """every replay as (start in clk cycles from sample 0, sample, lane, fill), in order of start"""
+    delays = {(strobe, lane): delay for strobe, lane, delay in writes}
+    events = []
+    for b in model.bursts():
+        end = b.get("end_sample", len(model.xr))
+        times = [(at, "collision") for at, _ in b["collisions"]]
+        times += [(when, "write") for when, lane, accepted in model.replay_log
+                  if accepted and lane == b["lane"] and b["assigned"] <= when < end]
+        times.sort()
+        busy_until = 0
+        for (at, kind), (_, fill) in zip(times, b["replays_at"]):
+            start = at * SPACING + (delays.get((at, b["lane"]), 0) + 54 if kind == "write" else 4)
+            start = max(start, busy_until)
+            busy_until = start + fill + 8
+            events.append((start, at, b["lane"], fill))
+    return sorted(events)
+
+
+REACQ_AFTER = 200
+
+
+def reacq_reads(model, writes=()):
+    """REACQ reads after each replay: the longest exactly, the latest where only one replay can be it"""
+    events = replay_events(model, writes)
+    entries = []
+    for index, (start, at, lane, fill) in enumerate(events):
+        t = at + REACQ_AFTER
+        if index + 1 < len(events) and events[index + 1][0] < (t + READ_WINDOW) * SPACING:
+            continue
+        done = [(s + f + 8, f + 8) for s, _, _, f in events[:index + 1]]
+        longest = max(cycles for _, cycles in done)
+        finish, latest = max(done)
+        rivals = [cycles for end, cycles in done if end > finish - 120 and cycles != latest]
+        mask = 0xFFFF0000 if rivals else 0xFFFFFFFF
+        entries.append((t, READ, 0x0C, (longest << 16) | latest, mask))
+    return entries
 
 
 # twiddle
 
+TWIDDLE_PERIOD = 1800
+TWIDDLE_FRAMES = 2
+TWIDDLE_READ = 1500
+
+
+def four_squares(n, limit=16384):
+    """a, b, c, d with a^2 + b^2 + c^2 + d^2 = n, each at most limit"""
+    for a in range(min(limit, math.isqrt(n)), 0, -1):
+        rest = n - a * a
+        for b in range(min(limit, math.isqrt(rest)), max(-1, math.isqrt(rest) - 64), -1):
+            left = rest - b * b
+            for c in range(min(limit, math.isqrt(left)), -1, -1):
+                d = math.isqrt(left - c * c)
+                if d * d == left - c * c and d <= limit:
+                    return a, b, c, d
+                if 2 * c * c < left:
+                    break
+    return None
+
+
+def refinement_group(table, kind, sign, amplitude, other=0):
+    """two frames whose accumulated bins 1023, 0 and 1 put 8|D| on a refinement boundary of C"""
+    n = np.arange(1024)
+    tone = amplitude * np.exp(2j * np.pi * sign * n / 1024) + other * np.exp(-2j * np.pi * sign * n / 1024)
+    xr = np.round(tone.real).astype(np.int64)
+    xi = np.round(tone.imag).astype(np.int64)
+    re, im = om.fft1024(xr, xi, table)
+    power = re * re + im * im
+    d = abs(int(power[1]) - int(power[1023]))
+    if kind == "below 3C":
+        # 8|D| is 3C - 1 or 3C - 2 with bit 1 of C set, where a carry lost in 3C shows
+        targets = [(8 * d + k) // 3 for k in (1, 2) if (8 * d + k) % 3 == 0 and (8 * d + k) // 3 & 2]
+    elif kind == "at 3C":
+        targets = [8 * d // 3] if 8 * d % 3 == 0 else []
+    else:
+        targets = [4 * d]
+    for c in targets:
+        split = four_squares(c)
+        if split is None:
+            continue
+        first = (xr + split[0], xi + split[1])
+        second = (np.full(1024, split[2], dtype=np.int64), np.full(1024, split[3], dtype=np.int64))
+        acc = 0
+        for frame in (first, second):
+            re, im = om.fft1024(*frame, table)
+            acc = acc + re * re + im * im
+        if int(acc[0]) == c and int(acc[1]) == int(power[1]) and int(acc[1023]) == int(power[1023]):
+            return first, second
+    return None
+
+
 def case_twiddle():
+    # the tones give the first search, then noise-free frames put bin 0 on the refinement's
+    # decision boundaries
+    period, frames = TWIDDLE_PERIOD, TWIDDLE_FRAMES
+    group = period * frames
     emitters = [
-        Emitter("T0", 0, 100, 3, 6000, kind="carrier", length=1 << 20),
-        Emitter("T1", 0, -300, 4, 4500, kind="carrier", length=1 << 20),
+        Emitter("T0", 0, 100, 3, 6000, kind="carrier", length=group),
+        Emitter("T1", 0, -300, 4, 5500, kind="carrier", length=group),
     ]
-    t = apply_sample(0) + READ_DELAY
-    reads = [(t, 0x0F, 0x7F), (t, 0x10, 0x1FFF), (t, 0x11, 0xFFFFFFFF)]
-    model, i, q = run_model(t + READ_WINDOW + 40, emitters, 21, reads)
-    entries = read_entries(model, reads)
+    table = om.twiddle_from_words(om.twiddle_words())
+    boundaries = [("below 3C", 1, 2, 3000), ("below 3C", -1, -2, 3100), ("at 3C", 1, 3, 3000),
+                  ("at 3C", -1, -3, 3200), ("at 2C", 1, 2, 3000)]
+    n = (len(boundaries) + 1) * group + TWIDDLE_READ + READ_WINDOW + 40
+    i, q = build_signal(group, emitters, 21)
+    i = np.concatenate([i, np.zeros(n - group, dtype=np.int64)])
+    q = np.concatenate([q, np.zeros(n - group, dtype=np.int64)])
     problems = []
+    for index, (kind, sign, _, amplitude) in enumerate(boundaries):
+        found = None
+        for a in range(amplitude, amplitude + 100):
+            for other in range(0, 400, 40):
+                found = refinement_group(table, kind, sign, a, other)
+                if found:
+                    break
+            if found:
+                break
+        if found is None:
+            problems.append("no frames for %s" % kind)
+            continue
+        for k, (xr, xi) in enumerate(found):
+            start = ((index + 1) * frames + k) * period
+            i[start:start + 1024] = xr
+            q[start:start + 1024] = xi
+    reads = []
+    for g in range(len(boundaries) + 1):
+        t = (g + 1) * group + TWIDDLE_READ
+        reads += [(t, 0x0F, 0x7F), (t, 0x10, 0x1FFF), (t, 0x11, 0xFFFFFFFF)]
+    model = om.Otranto(i, q, t0=T0, lanes=LANES, frame_period=period, det_frames=frames,
+                       threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS)
+    model.run(probes=probe_times(reads))
+    entries = read_entries(model, reads)
     if entries[0][3] != 2:
         problems.append("candidate count %d" % entries[0][3])
+    for index, (kind, _, r, _) in enumerate(boundaries):
+        count, peak_bin = entries[3 * index + 3][3], entries[3 * index + 4][3]
+        if count != 1 or peak_bin != (r & 7) << 10:
+            problems.append("%s gives %d candidates, peak %04x" % (kind, count, peak_bin))
     return model, i, q, emitters, entries, problems, [3]
 
 
@@ -456,7 +611,7 @@ def case_late(seed=LATE_SEED):
     first, _ = LATE_COLLISIONS[0]
     group = -(-64 * first // GROUP) - 1
     start = apply_sample(group) - 64 * first
-    emitters = [Emitter("L", start, 100, 0, 6000, long_message=True, errors1=2, errors2=1)]
+    emitters = [Emitter("L", start, 100, 0, 6000, long_message=False, errors1=2)]
     for index, (decimated, bins) in enumerate(LATE_COLLISIONS):
         group = round((start + 64 * decimated) / GROUP) - 1
         emitters.append(Emitter("J%d" % (index + 1), group * GROUP + FRAME_PERIOD // 2, 100 + bins, 0, 3500,
@@ -559,6 +714,8 @@ def case_replay():
     return model, i, q, emitters, entries, problems, [11, 0, 0, 700, tolerance, mask], extra
 
 
+SETUPS = {"twiddle": (TWIDDLE_PERIOD, TWIDDLE_FRAMES)}
+
 CASES = {
     "workload": case_workload,
     "twiddle": case_twiddle,
@@ -594,7 +751,7 @@ def main():
                 print("   FAIL " + p)
             continue
         if not args.check:
-            write_case(name, i, q, setup_entries() + entries, model.records, meta_words)
+            write_case(name, i, q, setup_entries(*SETUPS.get(name, ())) + entries, model.records, meta_words)
     if failed:
         print("cases failing: " + ", ".join(failed))
         sys.exit(1)

@@ -33,6 +33,10 @@ module otranto_tb;
   localparam logic [31:0] STATUS_SWEEP = 32'h02;
   localparam logic [31:0] STATUS_ENABLED = 32'h40;
 
+  // the core leaves reset on the second clk edge after rst_n rises and then sweeps for 576 cycles,
+  // so a housekeeping request sees sweep_done from 578 cycles after the first edge
+  localparam int SWEEP_SEEN = 578;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -185,7 +189,10 @@ module otranto_tb;
 
   task automatic ring_idle(input int cycles);
     repeat (cycles)
-      ring_byte(idle_random ? 8'(random32()) : 8'h00, 1'b0);
+      if (!idle_random && ring_in === 8'h00 && ring_in_frame === 1'b0)
+        @(posedge ring_clk);
+      else
+        ring_byte(idle_random ? 8'(random32()) : 8'h00, 1'b0);
   endtask
 
   task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
@@ -350,8 +357,16 @@ module otranto_tb;
   int unsigned records_cut = 0;
   int unsigned records_since_reset = 0;
   int core_awake = 0;
+  bit core_held = 1'b1;
+  logic [39:0] release_stamp = '0;
 
   always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_held = 1'b1;
+    else if (core_held) begin
+      core_held = 1'b0;
+      release_stamp = time_count;
+    end
     if (rst_n !== 1'b1) begin
       core_awake = 0;
       if (record_monitor_on && rec_valid !== 1'b0)
@@ -430,6 +445,10 @@ module otranto_tb;
   logic [31:0] housekeeping_status = STATUS_SWEEP;
   logic [31:0] housekeeping_status_mask = 32'hFFFF_FFFF;
   logic [15:0] housekeeping_overrun = '0;
+  bit sweep_edge_check = 1'b0;
+  bit sweep_seen_before = 1'b0;
+  bit sweep_seen_after = 1'b0;
+  int sweep_offset = 0;
 
   task automatic housekeeping_flush();
     housekeeping_checked = housekeeping_requested;
@@ -459,6 +478,16 @@ module otranto_tb;
     housekeeping_checked++;
     if ((word0[31:0] & housekeeping_status_mask) !== (housekeeping_status & housekeeping_status_mask))
       fail($sformatf("housekeeping STATUS %08h, expected %08h", word0[31:0], housekeeping_status));
+    if (sweep_edge_check) begin
+      sweep_offset = int'(word2[63:24] - release_stamp);
+      if (word0[1] !== (sweep_offset >= SWEEP_SEEN))
+        fail($sformatf("sweep_done %b in a housekeeping request %0d cycles after the core reset's release",
+                       word0[1], sweep_offset));
+      if (sweep_offset == SWEEP_SEEN - 1)
+        sweep_seen_before = 1'b1;
+      if (sweep_offset == SWEEP_SEEN)
+        sweep_seen_after = 1'b1;
+    end
     if (word1[63:48] !== housekeeping_overrun)
       fail($sformatf("housekeeping OVERRUN %0d, expected %0d", word1[63:48], housekeeping_overrun));
     if (word1[47:32] < housekeeping_sent_at_request[slot] || word1[47:32] > housekeeping_sent_at_request[slot] + 1)
@@ -710,27 +739,32 @@ module otranto_tb;
       fail($sformatf("ring entry %0d has command %02h", index, entry[79:72]));
   endtask
 
-  task automatic stream_samples();
-    for (int s = 0; s < n_samples; s++) begin
-      @(negedge clk);
-      smp_valid = 1'b1;
-      smp_i = samples[s][31:16];
-      smp_q = samples[s][15:0];
-      time_count = time_base + 40'(s);
-      samples_driven = s + 1;
-      if (s == 0) begin
-        first_sample_cycle = cycle;
-        first_sample_time = $realtime;
-      end
-      last_sample_time = $realtime;
-      if (s + 1 < n_samples)
-        repeat (spacing - 1) begin
-          @(negedge clk);
-          smp_valid = 1'b0;
+  // stream driver, a static process so that no task waits on every clk edge
+  bit streaming = 1'b0;
+  int stream_wait = 0;
+
+  always @(negedge clk)
+    if (streaming) begin
+      if (stream_wait > 0) begin
+        smp_valid = 1'b0;
+        stream_wait--;
+      end else if (samples_driven < n_samples) begin
+        smp_valid = 1'b1;
+        smp_i = samples[samples_driven][31:16];
+        smp_q = samples[samples_driven][15:0];
+        time_count = time_base + 40'(samples_driven);
+        if (samples_driven == 0) begin
+          first_sample_cycle = cycle;
+          first_sample_time = $realtime;
         end
+        last_sample_time = $realtime;
+        samples_driven++;
+        stream_wait = spacing - 1;
+      end else begin
+        smp_valid = 1'b0;
+        streaming = 1'b0;
+      end
     end
-    end_samples();
-  endtask
 
   task automatic run_model();
     int index;
@@ -766,9 +800,7 @@ module otranto_tb;
     end
     ring_idle(64);
 
-    fork
-      stream_samples();
-    join_none
+    streaming = 1'b1;
     wait (samples_driven > 0);
     @(posedge ring_clk);
 
@@ -992,6 +1024,7 @@ module otranto_tb;
     int expected_low;
     int expected_high;
     int unsigned overrun_before;
+    real lead;
     time_free = 1'b1;
     idle_random = 1'b1;
     watchdog_ns = 4.0e6;
@@ -1124,6 +1157,68 @@ module otranto_tb;
             check_register(ADDR_CAPTURE, 32'd8, "no write invented");
         end
 
+    // a ring reset leaves no queue entry for the core to repeat, after an odd or even number of accesses
+    for (int parity = 0; parity < 2; parity++) begin
+      ring_write(ADDR_CAPTURE, 32'd8);
+      ring_idle(12);
+      // four writes fill the queue behind the stopped core clock, which leaves the last in every slot
+      @(negedge clk);
+      clk_hold = 1'b1;
+      @(posedge ring_clk);
+      ring_write(ADDR_CAPTURE, 32'd13);
+      ring_write(ADDR_CAPTURE, 32'd14);
+      ring_write(ADDR_CAPTURE, 32'd15);
+      ring_write(ADDR_CAPTURE, 32'd9);
+      ring_idle(4);
+      clk_hold = 1'b0;
+      ring_idle(30);
+      ring_write(ADDR_CAPTURE, 32'd8);
+      repeat (parity)
+        ring_write(ADDR_DET_THRESHOLD, 32'hFFFF_FFFF);
+      ring_idle(12);
+      received = housekeeping_loose_count;
+      #(3.0 + random_below(30));
+      ring_rst_n = 1'b0;
+      #(160.0 + random_below(100));
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      wait_core_awake();
+      ring_idle(40);
+      check_register(ADDR_CAPTURE, 32'd8, $sformatf("CAPTURE after a ring reset, parity %0d", parity));
+      if (housekeeping_loose_count != received)
+        fail("housekeeping record after a ring reset");
+    end
+
+    // sweep_done in housekeeping requests on the cycles around the end of the sweep
+    sweep_edge_check = 1'b1;
+    housekeeping_status = '0;
+    housekeeping_status_mask = ~STATUS_SWEEP;
+    housekeeping_overrun = 16'd0;
+    lead = (SWEEP_SEEN - 0.5) * period_ns;
+    for (int trial = 0; trial < 24 && !(sweep_seen_before && sweep_seen_after); trial++) begin
+      int wait_cycles;
+      real rise_ns;
+      @(posedge ring_clk);
+      #(1.0);
+      rst_n = 1'b0;
+      ring_idle(6);
+      wait_cycles = int'($ceil(lead / 40.0));
+      rise_ns = 40.0 * wait_cycles - lead;
+      fork
+        #(rise_ns) rst_n = 1'b1;
+      join_none
+      ring_idle(wait_cycles);
+      request_housekeeping();
+      wait_housekeeping("housekeeping request at the end of the sweep");
+      // aim the next request at whichever side of the edge is still missing
+      lead = lead - (sweep_offset - (sweep_seen_before ? SWEEP_SEEN : SWEEP_SEEN - 1)) * period_ns;
+    end
+    sweep_edge_check = 1'b0;
+    housekeeping_status_mask = 32'hFFFF_FFFF;
+    if (!sweep_seen_before || !sweep_seen_after)
+      fail("no housekeeping request landed on both sides of the end of the sweep");
+    wait_sweep();
+
     // records still whole
     ready_low_256 = 128;
     housekeeping_status = STATUS_SWEEP;
@@ -1181,9 +1276,11 @@ module otranto_tb;
     check_register(ADDR_CONTROL, 32'h1, "CONTROL enable");
     check_register(ADDR_STATUS, STATUS_SWEEP | STATUS_ENABLED, "STATUS core_enabled");
 
-    // FRAME_PERIOD only while disabled
+    // FRAME_PERIOD and DET_FRAMES only while disabled
     ring_write(ADDR_FRAME_PERIOD, 32'd2000);
     check_register(ADDR_FRAME_PERIOD, 32'h0400, "FRAME_PERIOD written while enabled");
+    ring_write(ADDR_DET_FRAMES, 32'd9);
+    check_register(ADDR_DET_FRAMES, 32'h5, "DET_FRAMES written while enabled");
     ring_write(ADDR_CONTROL, 32'd0);
     ring_write(ADDR_FRAME_PERIOD, 32'd2000);
     check_register(ADDR_FRAME_PERIOD, 32'd2000, "FRAME_PERIOD written while disabled");
