@@ -279,6 +279,43 @@ foreach inst $tree_cells {
 set local_nets [concat $local_nets $gated [list $ring_net]]
 clock_tree_synthesis -clk_nets [lmap net $local_nets {$net getName}] -sink_clustering_size 8 -max_skew 0.15 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# the tree builder can leave a subtree's root with more loads than the kit's fanout limit of 8;
+# such a net gets a level of buffers, each over up to eight loads that lie next to one another in x
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0; set index 0} {$first < [llength $loads]} {incr first $size; incr index} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set gx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set gy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set name clock_split_[string map {\\ {} [ _ ] _ . _} [$net getName]]_$index
+    set split_net [add_buffer $name sg13g2_buf_16 $net $gx $gy]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  }
+  incr split_nets
+}
+if {$split_nets > 0} {
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
