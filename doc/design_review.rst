@@ -146,3 +146,44 @@ a second reading of the plan, made after the design had started.
      - A lane with no frame 1,024 decimated samples after assignment ends; its carrier is barred
        until it leaves the candidate list.
      - Testbench run ``collide``.
+
+Results of the flow runs
+========================
+
+The rows covered by the flow have these results on run 06 (see Runs), the routed block at commit
+``f389c62``. The testbench rows are covered by the sign-off bench check, in which every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Item
+     - Run
+     - Result
+   * - DR-1
+     - power grid stage; compliance check and reserved-track probe on the routed block
+     - check_power_grid passes on VDD and VSS; 0 of 68,677 Metal5 shapes on reserved tracks; a
+       0.2 um Metal5 wire on each of the 1,017 reserved tracks gives no design rule marker in the
+       router's checker, against 13,641 markers with the wires one track over
+   * - DR-2
+     - compliance check on the routed block
+     - 527 clock nets above the leaves against 2,401 tree buffers and gates at the tree stage, and
+       no clock wire below Metal4 outside pin access on any of them
+   * - DR-3
+     - branch-tap latency report, clock insertion and skew check, sign-off slack and clocks checks
+     - branch taps at 1.150 to 1.251 ns (placement wires); insertion 2.732 ns and skew 0.245 ns
+       at the slow corner with extracted wires, 1.215 ns and 0.113 ns at the fast corner; the
+       sign-off slack and clocks results are in run 06
+   * - DR-4
+     - placement run with utilization per region, global route
+     - regions between 60.8% and 62.9% placed, overflow 4 tracks at global route, which the detailed
+       router cleared with no violation
+   * - DR-5
+     - floorplan fit check at 8 and 10 lanes
+     - the check fails at both (7.269 and 8.734 mm2 against 7 mm2)
+   * - DR-8
+     - scan shift simulation of the routed netlist
+     - 14 of 14 chains pass with 0101 and zeros
+   * - DR-9
+     - four-state power-up simulation, RTL and routed netlist
+     - no control output unknown over 98,789 ``clk`` edges, with the ring silent for one frame
