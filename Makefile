@@ -107,6 +107,15 @@ reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl
 clean:
 	rm -rf $(OUT)
 
+# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of it
+.PHONY: signoff
+signoff: gds
+	scripts/listed_miss.sh compliance $(MAKE) compliance
+	scripts/listed_miss.sh reserved-probe $(MAKE) reserved-probe
+	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
+	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+
 # continuous integration: model tests, function checks beside the flow to the routed GDS, early
 # sign-off on the placed DEF and the own checks; a miss passes only where signoff/pending lists it
 SIGNOFF := signoff run signoff/$(DESIGN).toml
