@@ -70,3 +70,13 @@ at the fast corner.
      - 4
      - 0
      - 2.11
+   * - :doc:`06 <06_frozen_rtl_signoff>`
+     - f389c62
+     - 4
+     - GDS, full sign-off
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12
