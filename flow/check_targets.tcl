@@ -599,14 +599,10 @@ if {$padding_faults > 0} {
 }
 
 # design rules of the fixed shapes: cells, macros, grid and pins
-file delete $reports/check_drc.rpt
-drt::check_drc -output_file $reports/check_drc.rpt
-if {![file exists $reports/check_drc.rpt]} {
+set markers [drc_markers $reports/check_drc.rpt]
+if {$markers < 0} {
   fail "the design rule check wrote no report"
 } else {
-  set drc_file [open $reports/check_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc_file]]
-  close $drc_file
   note "design rule markers: $markers"
   if {$markers > 0} {
     fail "$markers design rule markers, see $reports/check_drc.rpt"

@@ -272,16 +272,13 @@ foreach name {VDD VSS} {
     report $file "check_power_grid $name: passed"
   }
 }
-file delete $reports/pdn_drc.rpt
-drt::check_drc -output_file $reports/pdn_drc.rpt
-set markers 0
-if {[file exists $reports/pdn_drc.rpt]} {
-  set drc_file [open $reports/pdn_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc_file]]
-  close $drc_file
+set markers [drc_markers $reports/pdn_drc.rpt]
+if {$markers < 0} {
+  report $file "design rule check of the grid: no report written"
+} else {
+  report $file "design rule markers on the grid: $markers"
 }
-report $file "design rule markers on the grid: $markers"
-if {[llength $reserved_hits] > 0 || [llength $bare_ports] > 0 || [llength $clashes] > 0 || $markers > 0} {
+if {[llength $reserved_hits] > 0 || [llength $bare_ports] > 0 || [llength $clashes] > 0 || $markers != 0} {
   set failed 1
 }
 close $file

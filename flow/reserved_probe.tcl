@@ -40,16 +40,11 @@ foreach y [reserved_track_ys [expr {[$core yMin] / double($dbu)}] [expr {[$core 
   incr wires
 }
 
-file delete $reports/reserved_probe_drc.rpt
-drt::check_drc -output_file $reports/reserved_probe_drc.rpt
-if {![file exists $reports/reserved_probe_drc.rpt]} {
+set markers [drc_markers $reports/reserved_probe_drc.rpt]
+if {$markers < 0} {
   puts "probe: the design rule check wrote no report"
   exit 1
 }
-set drc_file [open $reports/reserved_probe_drc.rpt]
-set text [read $drc_file]
-close $drc_file
-set markers [regexp -all -line {^violation type} $text]
 puts [format "probe: %d Metal5 wires of %.2f um on the reserved tracks (phase %d), %d design rule markers" \
   $wires [expr {2 * $half / double($dbu)}] $reserved_phase $markers]
 exit [expr {$markers > 0}]

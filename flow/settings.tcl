@@ -14,6 +14,20 @@ proc source_hook {name} {
   }
 }
 
+# the router's design rule check of the loaded block, written to path: the number of markers, or -1
+# where the check wrote no report
+proc drc_markers {path} {
+  file delete $path
+  drt::check_drc -output_file $path
+  if {![file exists $path]} {
+    return -1
+  }
+  set file [open $path]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $markers
+}
+
 # kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the flow's platform views of the kit, which name the via rules as the sign-off reads them
