@@ -107,18 +107,23 @@ reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl
 clean:
 	rm -rf $(OUT)
 
-# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of it
-.PHONY: signoff
-signoff: gds
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+# the own checks of the routed block; a miss passes only where signoff/pending lists it
+.PHONY: own-checks
+own-checks: gds
 	scripts/listed_miss.sh compliance $(MAKE) compliance
 	scripts/listed_miss.sh reserved-probe $(MAKE) reserved-probe
 	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
 	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
 
-# continuous integration: model tests, function checks beside the flow to the routed GDS, early
-# sign-off on the placed DEF and the own checks; a miss passes only where signoff/pending lists it
-SIGNOFF := signoff run signoff/$(DESIGN).toml
+# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of it
+.PHONY: signoff
+signoff: own-checks
+	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+
+# continuous integration: model tests, function checks beside the flow to the routed GDS, the
+# floorplan and scan targets on the placed design, the own checks and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -131,8 +136,5 @@ ci:
 		cat $(FUNCTION_LOG); \
 		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
-	scripts/listed_miss.sh compliance $(MAKE) compliance
-	scripts/listed_miss.sh reserved-probe $(MAKE) reserved-probe
-	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
+	$(MAKE) own-checks
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
-	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v
