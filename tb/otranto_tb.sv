@@ -195,6 +195,19 @@ module otranto_tb;
         ring_byte(idle_random ? 8'(random32()) : 8'h00, 1'b0);
   endtask
 
+  // frames sent between these two wait in the ring queue, with clk stopped after a falling edge
+  task automatic stop_core_clock();
+    @(negedge clk);
+    clk_hold = 1'b1;
+    @(posedge ring_clk);
+  endtask
+
+  task automatic restart_core_clock();
+    ring_idle(4);
+    clk_hold = 1'b0;
+    ring_idle(30);
+  endtask
+
   task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
     ring_byte(command, 1'b1);
     ring_byte(address, 1'b0);
@@ -1162,16 +1175,12 @@ module otranto_tb;
       ring_write(ADDR_CAPTURE, 32'd8);
       ring_idle(12);
       // four writes fill the queue behind the stopped core clock, which leaves the last in every slot
-      @(negedge clk);
-      clk_hold = 1'b1;
-      @(posedge ring_clk);
+      stop_core_clock();
       ring_write(ADDR_CAPTURE, 32'd13);
       ring_write(ADDR_CAPTURE, 32'd14);
       ring_write(ADDR_CAPTURE, 32'd15);
       ring_write(ADDR_CAPTURE, 32'd9);
-      ring_idle(4);
-      clk_hold = 1'b0;
-      ring_idle(30);
+      restart_core_clock();
       ring_write(ADDR_CAPTURE, 32'd8);
       repeat (parity)
         ring_write(ADDR_DET_THRESHOLD, 32'hFFFF_FFFF);
@@ -1416,18 +1425,14 @@ module otranto_tb;
 
     // queue full with the core clock stopped: four frames wait, two are dropped
     ring_idle(20);
-    @(negedge clk);
-    clk_hold = 1'b1;
-    @(posedge ring_clk);
+    stop_core_clock();
     ring_write(ADDR_DET_THRESHOLD, 32'h0000_1234);
     ring_write(ADDR_CAPTURE, 32'd9);
     ring_write(ADDR_PLL_GAINS, 32'h0102);
     ring_write(ADDR_DET_FRAMES, 32'd3);
     ring_write(ADDR_FRAME_PERIOD, 32'd1500);
     ring_write(ADDR_DET_THRESHOLD, 32'h0000_5678);
-    ring_idle(4);
-    clk_hold = 1'b0;
-    ring_idle(30);
+    restart_core_clock();
     check_register(ADDR_RING_DROPS, 32'd2, "frames dropped at a full queue");
     check_register(ADDR_DET_THRESHOLD, 32'h0000_1234, "queued write");
     check_register(ADDR_CAPTURE, 32'd9, "queued write");
