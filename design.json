@@ -72,15 +72,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=bitsync",
-      "+case=collide",
-      "+case=late",
-      "+case=replay",
-      "+case=twiddle",
       "+case=records",
+      "+case=registers",
       "+case=resets",
-      "+case=registers"
+      "+case=twiddle",
+      "+case=late",
+      "+case=workload",
+      "+case=replay",
+      "+case=bitsync",
+      "+case=collide"
     ]
   },
   "spec": "doc/spec.rst",

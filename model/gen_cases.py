@@ -745,6 +745,8 @@ def main():
         extra = result[7] if len(result) > 7 else ""
         elapsed = time.time() - begin
         summary(name, model, emitters, elapsed, extra)
+        if model.records and last_record(model) >= len(i):
+            problems.append("the stream ends before its last record")
         if problems:
             failed.append(name)
             for p in problems:

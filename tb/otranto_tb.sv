@@ -88,9 +88,7 @@ module otranto_tb;
   string case_name = "";
   int unsigned seed = 1;
   real period_ns = 7.843;
-  real clk_high_ns = 3.922;
-  real clk_low_ns = 3.921;
-  real ring_phase_ns = 0.0;
+  int ring_phase_ps = 0;
   bit clk_hold = 1'b0;
   int errors = 0;
   bit finished = 1'b0;
@@ -112,8 +110,7 @@ module otranto_tb;
       return;
     errors++;
     $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
-    if (errors >= 10)
-      finish_run();
+    finish_run();
   endtask
 
   task automatic note(input string text);
@@ -138,29 +135,55 @@ module otranto_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  task automatic start_clocks();
-    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clk_low_ns = period_ns - clk_high_ns;
-    fork
-      forever begin
-        #(clk_low_ns);
-        clk = 1'b1;
-        #(clk_high_ns);
-        clk = 1'b0;
-        if (clk_hold)
-          wait (!clk_hold);
-      end
-      begin
-        #(ring_phase_ns);
-        forever begin
-          ring_clk = 1'b1;
-          #20.0;
-          ring_clk = 1'b0;
-          #20.0;
-        end
-      end
-    join_none
+  // variable waits are made of constant steps, since a variable delay ahead of a write to a clock
+  // or reset would make the simulator evaluate the clocked logic in every pass of its scheduling loop
+  task automatic wait_ns(input real ns);
+    int ps;
+    ps = int'($floor(ns * 1000.0 + 0.5));
+    repeat (ps / 1000)
+      #1ns;
+    repeat (ps % 1000 / 10)
+      #10ps;
+    repeat (ps % 10)
+      #1ps;
   endtask
+
+  // the clock processes wait only for constant delays, so that the simulator can evaluate the
+  // design's clocked logic once per edge; clk is therefore built for the specification's period
+  localparam int CLK_HIGH_PS = 3922;
+  localparam int CLK_LOW_PS = 3921;
+  bit clocks_on = 1'b0;
+
+  task automatic start_clocks();
+    if (int'($floor(period_ns * 1000.0 + 0.5)) != CLK_HIGH_PS + CLK_LOW_PS) begin
+      fail($sformatf("clk is built for a period of %0d ps, and %0.3f ns was asked for", CLK_HIGH_PS + CLK_LOW_PS, period_ns));
+      finish_run();
+    end
+    clocks_on = 1'b1;
+  endtask
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(CLK_LOW_PS * 1ps);
+      clk = 1'b1;
+      #(CLK_HIGH_PS * 1ps);
+      clk = 1'b0;
+      if (clk_hold)
+        wait (!clk_hold);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    wait_ns(ring_phase_ps / 1000.0);
+    forever begin
+      ring_clk = 1'b1;
+      #20.0;
+      ring_clk = 1'b0;
+      #20.0;
+    end
+  end
 
   // watchdog
   real watchdog_ns = 1.0e6;
@@ -187,12 +210,28 @@ module otranto_tb;
     @(posedge ring_clk);
   endtask
 
+  // idle, frame and read-pair requests are run by the ring process below, so that the simulator
+  // builds their code once instead of once for every call
+  localparam int RING_IDLE = 1;
+  localparam int RING_FRAME = 2;
+  localparam int RING_READ_PAIR = 3;
+
+  int ring_request = 0;
+  int request_cycles = 0;
+  logic [7:0] request_command = '0;
+  logic [7:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] request_first = '0;
+  logic [31:0] request_value = '0;
+
+  task automatic ring_run(input int request);
+    ring_request = request;
+    wait (ring_request == 0);
+  endtask
+
   task automatic ring_idle(input int cycles);
-    repeat (cycles)
-      if (!idle_random && ring_in === 8'h00 && ring_in_frame === 1'b0)
-        @(posedge ring_clk);
-      else
-        ring_byte(idle_random ? 8'(random32()) : 8'h00, 1'b0);
+    request_cycles = cycles;
+    ring_run(RING_IDLE);
   endtask
 
   // frames sent between these two wait in the ring queue, with clk stopped after a falling edge
@@ -209,12 +248,10 @@ module otranto_tb;
   endtask
 
   task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
-    ring_byte(command, 1'b1);
-    ring_byte(address, 1'b0);
-    ring_byte(data[31:24], 1'b0);
-    ring_byte(data[23:16], 1'b0);
-    ring_byte(data[15:8], 1'b0);
-    ring_byte(data[7:0], 1'b0);
+    request_command = command;
+    request_address = address;
+    request_data = data;
+    ring_run(RING_FRAME);
   endtask
 
   task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
@@ -278,28 +315,64 @@ module otranto_tb;
     ring_previous_frame = ring_in_frame;
   end
 
+  // ring process
+  task automatic send_idle(input int cycles);
+    repeat (cycles)
+      if (!idle_random && ring_in === 8'h00 && ring_in_frame === 1'b0)
+        @(posedge ring_clk);
+      else
+        ring_byte(idle_random ? 8'(random32()) : 8'h00, 1'b0);
+  endtask
+
+  task automatic send_frame(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    ring_byte(command, 1'b1);
+    ring_byte(address, 1'b0);
+    ring_byte(data[31:24], 1'b0);
+    ring_byte(data[23:16], 1'b0);
+    ring_byte(data[15:8], 1'b0);
+    ring_byte(data[7:0], 1'b0);
+  endtask
+
   // posted reads
-  task automatic ring_read_pair(input logic [7:0] address, output logic [31:0] first, output logic [31:0] value);
+  task automatic send_read_pair(input logic [7:0] address, output logic [31:0] first, output logic [31:0] value);
     int unsigned seen;
     seen = ring_reads_seen;
-    ring_frame(OP_READ, address, random32());
-    ring_idle(1);
+    send_frame(OP_READ, address, random32());
+    send_idle(1);
     if (ring_reads_seen == seen) begin
-      ring_idle(2);
+      send_idle(2);
       if (ring_reads_seen == seen)
         fail($sformatf("read frame of %02h not seen on ring_out", address));
     end
     first = ring_read_data;
-    ring_idle(24);
+    send_idle(24);
     seen = ring_reads_seen;
-    ring_frame(OP_READ, address, random32());
-    ring_idle(1);
+    send_frame(OP_READ, address, random32());
+    send_idle(1);
     if (ring_reads_seen == seen) begin
-      ring_idle(2);
+      send_idle(2);
       if (ring_reads_seen == seen)
         fail($sformatf("second read frame of %02h not seen on ring_out", address));
     end
     value = ring_read_data;
+  endtask
+
+  initial
+    forever begin
+      wait (ring_request != 0);
+      case (ring_request)
+        RING_IDLE: send_idle(request_cycles);
+        RING_FRAME: send_frame(request_command, request_address, request_data);
+        default: send_read_pair(request_address, request_first, request_value);
+      endcase
+      ring_request = 0;
+    end
+
+  task automatic ring_read_pair(input logic [7:0] address, output logic [31:0] first, output logic [31:0] value);
+    request_address = address;
+    ring_run(RING_READ_PAIR);
+    first = request_first;
+    value = request_value;
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
@@ -679,7 +752,7 @@ module otranto_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(posedge ring_clk);
-    #(1.0 + random_below(38));
+    wait_ns(1.0 + random_below(38));
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     record_monitor_on = 1'b1;
@@ -712,16 +785,16 @@ module otranto_tb;
   endtask
 
   task automatic pulse_core_reset(input real delay_ns, input real length_ns);
-    #(delay_ns);
+    wait_ns(delay_ns);
     rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_ring_reset(input real delay_ns, input real length_ns);
-    #(delay_ns);
+    wait_ns(delay_ns);
     ring_rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     ring_rst_n = 1'b1;
   endtask
 
@@ -794,7 +867,7 @@ module otranto_tb;
       return;
     poll_interval = meta[8];
     drain = meta[12] == 0 ? 20000 : meta[12];
-    watchdog_ns = period_ns * (real'(n_samples) * spacing + 1024.0 * (meta[13] == 0 ? 2048 : meta[13])) + 3000.0 * n_ring + 2.0e5;
+    watchdog_ns = period_ns * (real'(n_samples) * spacing + 1024.0 * (meta[13] == 0 ? 128 : meta[13])) + 3000.0 * n_ring + 2.0e5;
     power_up();
     wait_sweep();
 
@@ -814,7 +887,8 @@ module otranto_tb;
     ring_idle(64);
 
     streaming = 1'b1;
-    wait (samples_driven > 0);
+    while (samples_driven == 0)
+      @(negedge clk);
     @(posedge ring_clk);
 
     // entries and polls during the stream
@@ -833,11 +907,16 @@ module otranto_tb;
       end else
         ring_idle(1);
     end
-    wait (samples_driven == n_samples);
 
-    // end of run
-    while (records_matched < n_expected)
+    // end of run; the streams end after their last record, so a record still missing after the
+    // drain time is lost
+    for (int waited = 0; records_matched < n_expected; waited += 16) begin
+      if (waited * 40.0 > drain * period_ns) begin
+        watchdog_report();
+        fail($sformatf("%0d of %0d records arrived by %0d clk cycles after the last sample", records_matched, n_expected, drain));
+      end
       ring_idle(16);
+    end
     ring_idle(8);
     if (run_flags[1])
       check_register(ADDR_OVERRUN, 32'd0, "samples dropped at 16-cycle spacing");
@@ -1077,9 +1156,9 @@ module otranto_tb;
     // a frame in the first ring_clk cycle after the ring reset
     configure_core();
     ring_idle(1);
-    #(3.0 + random_below(30));
+    wait_ns(3.0 + random_below(30));
     ring_rst_n = 1'b0;
-    #(160.0 + random_below(100));
+    wait_ns(160.0 + random_below(100));
     ring_rst_n = 1'b1;
     @(posedge ring_clk);
     @(posedge ring_clk);
@@ -1091,9 +1170,9 @@ module otranto_tb;
     ring_idle(1);
     fork
       begin
-        #(3.0 + random_below(30));
+        wait_ns(3.0 + random_below(30));
         rst_n = 1'b0;
-        #(160.0 + random_below(100));
+        wait_ns(160.0 + random_below(100));
         rst_n = 1'b1;
         @(posedge clk);
         @(posedge clk);
@@ -1186,9 +1265,9 @@ module otranto_tb;
         ring_write(ADDR_DET_THRESHOLD, 32'hFFFF_FFFF);
       ring_idle(12);
       received = housekeeping_loose_count;
-      #(3.0 + random_below(30));
+      wait_ns(3.0 + random_below(30));
       ring_rst_n = 1'b0;
-      #(160.0 + random_below(100));
+      wait_ns(160.0 + random_below(100));
       ring_rst_n = 1'b1;
       @(posedge ring_clk);
       wait_core_awake();
@@ -1214,7 +1293,10 @@ module otranto_tb;
       wait_cycles = int'($ceil(lead / 40.0));
       rise_ns = 40.0 * wait_cycles - lead;
       fork
-        #(rise_ns) rst_n = 1'b1;
+        begin
+          wait_ns(rise_ns);
+          rst_n = 1'b1;
+        end
       join_none
       ring_idle(wait_cycles);
       request_housekeeping();
@@ -1369,9 +1451,9 @@ module otranto_tb;
     for (int k = 0; k < 100; k++)
       ring_write(ADDR_TW_DATA, random32());
     ring_idle(2);
-    #(1.0 + random_below(30));
+    wait_ns(1.0 + random_below(30));
     rst_n = 1'b0;
-    #(160.0 + random_below(200));
+    wait_ns(160.0 + random_below(200));
     rst_n = 1'b1;
     @(posedge ring_clk);
     wait_core_awake();
@@ -1500,8 +1582,8 @@ module otranto_tb;
       random_state = random_state * 33 + case_name[n];
     if (random_state == 0)
       random_state = 1;
-    ring_phase_ns = 1.0 + random_below(39000) / 1000.0;
-    note($sformatf("case %s, seed %0d, clk %0.3f ns, ring_clk phase %0.3f ns", case_name, seed, period_ns, ring_phase_ns));
+    ring_phase_ps = 1000 + random_below(39000);
+    note($sformatf("case %s, seed %0d, clk %0.3f ns, ring_clk phase %0.3f ns", case_name, seed, period_ns, ring_phase_ps / 1000.0));
     // both resets fall before the first clock edge, so that every flip-flop sees its reset edge
     #0.5;
     rst_n = 1'b0;
