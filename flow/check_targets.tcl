@@ -11,14 +11,7 @@ foreach path [list $placed_db $scan_def $rules_dir/routing_layers.tcl] {
   }
 }
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views
 read_db $placed_db
 source $rules_dir/padding.tcl
 

@@ -10,14 +10,7 @@ foreach path [list $routed_db $rules_dir/padding.tcl] {
   }
 }
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views
 read_db $routed_db
 source $rules_dir/padding.tcl
 

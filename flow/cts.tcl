@@ -1,14 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views
 read_db $out/4_place.odb
 read_sdc $func_sdc
 source $rc_script

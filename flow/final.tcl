@@ -1,18 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_views {slow fast}
 read_db $out/7_route.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc

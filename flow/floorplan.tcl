@@ -4,14 +4,7 @@ source flow/scan_map.tcl
 set_thread_count $threads
 set utilization [env_or UTILIZATION $utilization]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views
 read_verilog $netlist
 link_design $design
 

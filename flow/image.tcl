@@ -1,10 +1,6 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
+read_views {}
 read_def [env_or IMAGE_DEF $out/4_place.def]
 
 # the picture shows cells and macros, so the grid is dropped from this session only

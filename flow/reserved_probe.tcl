@@ -7,11 +7,7 @@ if {![file exists $routed_db]} {
   puts "probe: $routed_db is missing"
   exit 1
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
+read_views {}
 read_db $routed_db
 
 set block [ord::get_db_block]

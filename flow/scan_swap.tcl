@@ -2,14 +2,7 @@ source flow/settings.tcl
 source flow/scan_map.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views
 read_db $out/1_floorplan.odb
 
 set block [ord::get_db_block]

@@ -45,10 +45,39 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+  lappend typ_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+# the SRAMs have no -40 C view, so their -55 C one stands in
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
+
+# the kit's views for a session: Liberty of one corner as it stands, of several by corner, or none
+proc read_views {{corners slow}} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite

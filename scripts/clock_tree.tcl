@@ -1,28 +1,13 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# liberty of one corner; the SRAMs have no -40 C view, so their -55 C one stands in
-set views {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ  {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
 set corner [env_or CORNER slow]
-if {![dict exists $views $corner]} {
-  puts "clock: unknown corner $corner, expected one of [dict keys $views]"
+if {$corner ni {slow typ fast}} {
+  puts "clock: unknown corner $corner, expected one of slow typ fast"
   exit 1
 }
-lassign [dict get $views $corner] cell_view sram_view
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view.lib
-}
+read_views $corner
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
