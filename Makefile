@@ -122,15 +122,15 @@ own-checks: gds
 signoff: own-checks
 	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
 
-# continuous integration: model tests, the testbench alone so that its run time is measured on a
-# quiet machine, coverage and mutants beside the flow to the routed GDS, the floorplan and scan
-# targets on the placed design, the own checks and early sign-off on the placed DEF
+# continuous integration: model tests, the testbench alone and one run at a time so that its run
+# time is measured on a quiet machine, coverage and mutants beside the flow to the routed GDS, the
+# floorplan and scan targets on the placed design, the own checks and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
 	python3 -m pytest model -q -p no:cacheprovider
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
 		function=$$!; \
 		$(MAKE) gds; flow=$$?; \
