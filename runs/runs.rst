@@ -80,3 +80,13 @@ at the fast corner.
      - 4
      - 0
      - 2.12
+   * - :doc:`07 <07_testbench_time_signoff>`
+     - 14afa33
+     - 4
+     - GDS, full sign-off
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12
