@@ -100,4 +100,5 @@ Beside the other checks the nine runs took 61 s, because the checks share the co
 the sign-off command, they took 47 s in all at ``-j 8`` (eight at once) and 37 s at ``-j 1``. CI
 therefore runs the bench check alone and one run at a time, before the rest; on a clean clone of
 commit ``512e034``, which still ran it at ``-j 8``, CI took 21 minutes, against 44 for commit
-``b31fdf1``. Mutant 11 stays a listed miss of the testbench, for the reason given in run 06.
+``b31fdf1``. With the bench check at ``-j 1``, CI on a clean clone of commit ``261eeec`` passed in
+22 minutes, and the nine runs took 37.3 s there. Mutant 11 stays a listed miss of the testbench, for the reason given in run 06.
