@@ -157,7 +157,6 @@ module otranto_tb;
   task automatic start_clocks();
     if (int'($floor(period_ns * 1000.0 + 0.5)) != CLK_HIGH_PS + CLK_LOW_PS) begin
       fail($sformatf("clk is built for a period of %0d ps, and %0.3f ns was asked for", CLK_HIGH_PS + CLK_LOW_PS, period_ns));
-      finish_run();
     end
     clocks_on = 1'b1;
   endtask
@@ -194,7 +193,6 @@ module otranto_tb;
       if ($realtime > watchdog_ns) begin
         watchdog_report();
         fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
-        finish_run();
       end
     end
   end
@@ -698,7 +696,6 @@ module otranto_tb;
     $readmemh({folder, "meta.hex"}, meta);
     if (meta[0] == 32'hFFFF_FFFF || meta[15] == 32'hFFFF_FFFF || meta[1] < 16) begin
       fail($sformatf("%smeta.hex missing or malformed", folder));
-      finish_run();
       return;
     end
     n_samples = meta[0];
@@ -712,7 +709,6 @@ module otranto_tb;
     word0_ignore = meta[11];
     if (n_samples > MAX_SAMPLES || n_ring > MAX_RING || n_expected > MAX_RECORDS) begin
       fail("case larger than the testbench's arrays");
-      finish_run();
       return;
     end
     if (n_samples > 0) begin
@@ -743,8 +739,6 @@ module otranto_tb;
       expected_matched[r] = 1'b0;
     for (int l = 0; l < MAX_LANES; l++)
       last_all_busy_sample[l] = -1;
-    if (errors != 0)
-      finish_run();
   endtask
 
   // resets
@@ -857,6 +851,7 @@ module otranto_tb;
     int poll_interval;
     int drain;
     longint target;
+    longint unsigned stream_end;
     longint at_sample;
     longint delay;
     logic [31:0] value;
@@ -910,8 +905,9 @@ module otranto_tb;
 
     // end of run; the streams end after their last record, so a record still missing after the
     // drain time is lost
-    for (int waited = 0; records_matched < n_expected; waited += 16) begin
-      if (waited * 40.0 > drain * period_ns) begin
+    stream_end = cycle;
+    while (records_matched < n_expected) begin
+      if (cycle - stream_end > drain) begin
         watchdog_report();
         fail($sformatf("%0d of %0d records arrived by %0d clk cycles after the last sample", records_matched, n_expected, drain));
       end
