@@ -19,15 +19,16 @@ FLOW_ENV     = LANES=$(LANES) THREADS=$(THREADS) OUT=$(OUT) RULES=$(RULES) UTILI
 COMMON_TCL  := flow/settings.tcl
 SDC_FILES   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
 
-# run one stage script, keep its log, show its end when it fails
+# run one stage script, keep its log, show its end when it fails; a fourth argument sets more
+# environment for the stage
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(FLOW_ENV) $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
+	$(4) $(FLOW_ENV) $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
 	@grep -h "^$(3):" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: all synth rules floorplan scan pdn place cts grt route final gds image check-floorplan compliance reserved-probe clean
-all: gds
+.PHONY: all synth rules floorplan scan pdn place cts grt route final gds views image check-floorplan compliance reserved-probe clean
+all: gds views
 
 synth: $(OUT)/synth/$(DESIGN).v
 rules: $(RULES)/padding.tcl
@@ -83,6 +84,25 @@ $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 		|| { tail -25 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 
+# hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
+# clock arrivals resolved, and a timing view of each corner
+VIEWS_DIR := $(OUT)/views
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
+	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	@test -f $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
+	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
+
+views: $(VIEW_FILES) flow/check_views.py
+	python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN)
+
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
 		|| { tail -25 $(LOGS)/route_image.log; exit 1; }
@@ -119,7 +139,7 @@ own-checks: gds
 
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of it
 .PHONY: signoff
-signoff: own-checks
+signoff: own-checks views
 	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
 
 # continuous integration: model tests, the testbench alone and one run at a time so that its run
@@ -133,7 +153,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
 		function=$$!; \
-		$(MAKE) gds; flow=$$?; \
+		$(MAKE) gds views; flow=$$?; \
 		wait $$function; checks=$$?; \
 		cat $(FUNCTION_LOG); \
 		test $$flow -eq 0 && test $$checks -eq 0

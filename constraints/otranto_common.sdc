@@ -13,7 +13,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the block's timing views are written without the driving cell, which they would otherwise count
+# into every arc from an input
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # clock-domain crossings
