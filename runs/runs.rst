@@ -90,3 +90,13 @@ at the fast corner.
      - 4
      - 0
      - 2.12
+   * - :doc:`08 <08_handoff_views>`
+     - e9a0369
+     - 4
+     - hand-off views of run 07's layout
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12
