@@ -120,9 +120,9 @@ def build_signal(n, emitters, seed):
     return beacon.quantize(signal, NOISE, seed + 1)
 
 
-def make_model(i, q):
+def make_model(i, q, cic_fault=None):
     return om.Otranto(i, q, t0=T0, lanes=LANES, frame_period=FRAME_PERIOD, det_frames=DET_FRAMES,
-                      threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS)
+                      threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS, cic_fault=cic_fault)
 
 
 def setup_entries(frame_period=FRAME_PERIOD, det_frames=DET_FRAMES):
@@ -301,8 +301,8 @@ def span_of(emitters):
     return max(e.start + burst_samples(e.long_message) for e in emitters if e.kind == "beacon") + GROUP
 
 
-def simulate(i, q, reads=(), replays=()):
-    model = make_model(i, q)
+def simulate(i, q, reads=(), replays=(), cic_fault=None):
+    model = make_model(i, q, cic_fault)
     for lane, strobe in replays:
         model.request_replay(lane, strobe)
     model.run(probes=probe_times(reads))
@@ -331,6 +331,28 @@ def group_reads(n, addresses):
 
 # workload
 
+CIC_STUCK_BIT = 8
+
+RECORD_FIELDS = [
+    ("lane", 0, 48, 4), ("format", 0, 47, 1), ("self-test", 0, 46, 1), ("locked", 0, 45, 1),
+    ("PDF-1 errors", 0, 42, 3), ("PDF-2 errors", 0, 39, 3), ("replays", 0, 36, 3), ("FREQ", 0, 0, 32),
+    ("time of arrival", 1, 24, 40), ("message", 1, 0, 24), ("message", 2, 0, 64), ("message", 3, 0, 64),
+]
+
+
+def changed_fields(records, others):
+    """record fields that differ between two runs, records paired in the order they end"""
+    if len(records) != len(others):
+        return ["record count"]
+    changed = []
+    for record, other in zip(records, others):
+        for name, word, low, width in RECORD_FIELDS:
+            mask = (1 << width) - 1
+            if (record[word] >> low) & mask != (other[word] >> low) & mask and name not in changed:
+                changed.append(name)
+    return changed
+
+
 def case_workload():
     long_, short = True, False
     emitters = [
@@ -341,7 +363,7 @@ def case_workload():
         Emitter("X0", 30000, 94, 0, 3500, kind="carrier", length=1 << 20),
         Emitter("X1", 52000, -156, 0, 3500, kind="carrier", length=1 << 20),
         Emitter("X2", 20000, 300, 0, 4000, kind="carrier", length=40000),
-        Emitter("Y2", 17500, 112, 0, 3500, kind="carrier", length=20000),
+        Emitter("Y2", 17697, 112, 0, 3500, kind="carrier", length=20000),
         Emitter("Y3", 40000, -135, 0, 3500, kind="carrier", length=20000),
     ]
     n, i, q = trimmed_length(emitters, 11)
@@ -357,7 +379,8 @@ def case_workload():
         writes.append((strobe_before(apply), 3, 100))
     else:
         problems.append("no collision on lane 3")
-    model = simulate(i, q, replays=[(lane, strobe) for strobe, lane, _ in writes])
+    requests = [(lane, strobe) for strobe, lane, _ in writes]
+    model = simulate(i, q, replays=requests)
     problems += check_bursts(model, emitters)
     if max_busy(model) < LANES:
         problems.append("never all lanes busy")
@@ -378,12 +401,22 @@ def case_workload():
              and b["bases"][0][0] == "scheduler" and b["collisions"][0][1] != b["F8"]]
     if not early:
         problems.append("no collision on lane 2 before bit sync with a reference other than its F8")
+    # a stuck comb bit moves a decimated sample by one LSB only near a rounding boundary, and only a
+    # move before the frame is found reaches FREQ, so each lane needs such a sample in its burst
+    faults = []
+    for lane in range(LANES):
+        faulty = simulate(i, q, replays=requests, cic_fault=(lane, CIC_STUCK_BIT))
+        changed = changed_fields(model.records, faulty.records)
+        if not changed:
+            problems.append("comb1 bit %d stuck at 0 on lane %d changes no record" % (CIC_STUCK_BIT, lane))
+        faults.append("lane %d %s" % (lane, ", ".join(changed) or "none"))
     entries = [(strobe, WRITE, 0x0D, lane, delay) for strobe, lane, delay in writes]
     entries += reacq_reads(model, writes)
     entries.sort(key=lambda entry: entry[0])
     extra = "bursts while every lane is busy: %s, pending with a collision: %s, replays: %s" % (
         ", ".join(concurrent), ", ".join(waiting),
         ", ".join("%d lane %d fill %d" % (at, lane, fill) for at, _, lane, fill in replay_events(model, writes)))
+    extra += "\n   records changed by comb1 bit %d stuck at 0: %s" % (CIC_STUCK_BIT, "; ".join(faults))
     return model, i, q, emitters, entries, problems, [15, 0, 1024, 700], extra
 
 

@@ -356,8 +356,15 @@ class CarrierLoop:
         return self.lock_count >= 48
 
 
-def decimate(xr, xi, start, frequency_word):
-    """mixer and cic from sample start to the end; returns strobe sample indices and z"""
+def previous(values):
+    return np.concatenate(([0], values[:-1])).astype(np.int64)
+
+
+def decimate(xr, xi, start, frequency_word, stuck_bit=None):
+    """mixer and cic from sample start to the end; returns strobe sample indices and z
+
+    stuck_bit holds one bit of the stored first comb's real part at 0, as a fault for test grading
+    """
     count = len(xr) - start
     if count <= 0:
         return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
@@ -373,13 +380,18 @@ def decimate(xr, xi, start, frequency_word):
     first = start + ((63 - start) % 64)
     strobes = np.arange(first, len(xr), 64, dtype=np.int64)
     out = []
-    for y in (yr, yi):
+    for part, y in enumerate((yr, yi)):
         # int64 cumulative sums wrap modulo 2^64, which keeps the 34-bit residue exact
         i3 = np.cumsum(np.cumsum(np.cumsum(y))) & MASK34
         i3 = i3[strobes - start]
-        c1 = (i3 - np.concatenate(([0], i3[:-1]))) & MASK34
-        c2 = (c1 - np.concatenate(([0], c1[:-1]))) & MASK34
-        c3 = (c2 - np.concatenate(([0], c2[:-1]))) & MASK34
+        c1 = (i3 - previous(i3)) & MASK34
+
+        # comb registers as the decimator stores them after the previous strobe
+        comb1 = previous(c1)
+        if stuck_bit is not None and part == 0:
+            comb1 = comb1 & ~(1 << stuck_bit)
+        comb2 = (previous(c1) - previous(comb1)) & MASK34
+        c3 = (c1 - comb1 - comb2) & MASK34
         c3 = np.where(c3 >= (1 << 33), c3 - (1 << 34), c3)
         out.append((c3 + (1 << 17)) >> 18)
     return strobes, out[0], out[1]
@@ -404,7 +416,9 @@ class Lane:
         self.loop.base = 0
         self.loop.clear()
         self.fill = 0
-        self.strobes, self.zr, self.zi = decimate(self.model.xr, self.model.xi, sample, self.fw)
+        fault = self.model.cic_fault
+        stuck_bit = fault[1] if fault is not None and fault[0] == self.index else None
+        self.strobes, self.zr, self.zi = decimate(self.model.xr, self.model.xi, sample, self.fw, stuck_bit)
         self.strobes = self.strobes.tolist()
         self.zr = self.zr.tolist()
         self.zi = self.zi.tolist()
@@ -618,7 +632,7 @@ class Scheduler:
 
 class Otranto:
     def __init__(self, samples_i, samples_q, t0=0, lanes=4, frame_period=1088, det_frames=4,
-                 threshold=0x01000000, capture=8, pll_gains=0x0E08, twiddle=None):
+                 threshold=0x01000000, capture=8, pll_gains=0x0E08, twiddle=None, cic_fault=None):
         self.xr = np.asarray(samples_i, dtype=np.int64)
         self.xi = np.asarray(samples_q, dtype=np.int64)
         self.t0 = t0
@@ -629,6 +643,7 @@ class Otranto:
         self.kp = (pll_gains >> 8) & 31
         self.ki = pll_gains & 31
         self.table = twiddle_from_words(twiddle if twiddle is not None else twiddle_words())
+        self.cic_fault = cic_fault
         self.lanes = [Lane(self, i) for i in range(lanes)]
         self.scheduler = Scheduler(lanes, capture)
         self.end_events = []

@@ -210,15 +210,10 @@ def test_search_refinement():
 
 # decimator
 
-def test_cic_against_register_model():
-    rng = np.random.default_rng(3)
-    xr = rng.integers(-32768, 32768, 2000)
-    xi = rng.integers(-32768, 32768, 2000)
-    start = 37
-    fw = (813 << 19) & om.MASK32
-    strobes, zr, _ = om.decimate(xr, xi, start, fw)
+def cic_registers(xr, xi, start, fw, stuck_bit=None):
+    """the decimator's registers sample by sample, real part only"""
     integ = [0, 0, 0]
-    comb = [0, 0, 0]
+    last3 = comb1 = comb2 = 0
     theta = 0
     out = []
     for s in range(start, len(xr)):
@@ -229,12 +224,45 @@ def test_cic_against_register_model():
         integ[1] = (integ[1] + integ[0]) & om.MASK34
         integ[2] = (integ[2] + integ[1]) & om.MASK34
         if s % 64 == 63:
-            c1 = (integ[2] - comb[0]) & om.MASK34
-            c2 = (c1 - comb[1]) & om.MASK34
-            c3 = (c2 - comb[2]) & om.MASK34
-            comb = [integ[2], c1, c2]
+            c3 = (integ[2] - last3 - comb1 - comb2) & om.MASK34
             out.append((om.signed_width(c3, 34) + (1 << 17)) >> 18)
-    assert list(zr) == out
+            difference = (integ[2] - last3) & om.MASK34
+            stored = difference & ~(1 << stuck_bit) if stuck_bit is not None else difference
+            last3, comb1, comb2 = integ[2], stored, (difference - comb1) & om.MASK34
+    return out
+
+
+def cic_input(seed=3, count=2000):
+    rng = np.random.default_rng(seed)
+    return rng.integers(-32768, 32768, count), rng.integers(-32768, 32768, count)
+
+
+def test_cic_against_register_model():
+    xr, xi = cic_input()
+    fw = (813 << 19) & om.MASK32
+    _, zr, _ = om.decimate(xr, xi, 37, fw)
+    assert list(zr) == cic_registers(xr, xi, 37, fw)
+
+
+def test_cic_stuck_comb_bit():
+    # seed 91 puts one decimated sample within 256 of a rounding boundary
+    xr, xi = cic_input(91)
+    fw = (813 << 19) & om.MASK32
+    _, zr, zi = om.decimate(xr, xi, 37, fw)
+    _, fault_r, fault_i = om.decimate(xr, xi, 37, fw, stuck_bit=8)
+    assert list(fault_r) == cic_registers(xr, xi, 37, fw, stuck_bit=8)
+    assert list(fault_r) != list(zr)
+    assert list(fault_i) == list(zi)
+
+    # off by default in the block, and only the chosen lane's decimator takes it
+    clean = om.Otranto(xr, xi)
+    fault = om.Otranto(xr, xi, cic_fault=(2, 8))
+    for index in range(4):
+        clean.lanes[index].assign(37, 101, 813)
+        fault.lanes[index].assign(37, 101, 813)
+        assert clean.lanes[index].zr == list(zr)
+    assert fault.lanes[2].zr == list(fault_r)
+    assert [fault.lanes[index].zr for index in (0, 1, 3)] == [list(zr)] * 3
 
 
 # burst scheduler
@@ -320,6 +348,7 @@ class QuietModel:
         self.xi = np.zeros(64, dtype=np.int64)
         self.kp, self.ki = 14, 8
         self.t0 = 0
+        self.cic_fault = None
         self.end_events = []
         self.records = []
 
