@@ -100,3 +100,13 @@ at the fast corner.
      - 4
      - 0
      - 2.12
+   * - :doc:`09 <09_decimator_test_signoff>`
+     - d53c755
+     - 4
+     - GDS, full sign-off
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12

@@ -11,7 +11,7 @@ otranto,exceptions,10
 otranto,hold_slack_ns,0.11863
 otranto,max_delays_ns,7.843
 otranto,period_ns,7.843
-otranto,power_mw,83.1664
+otranto,power_mw,83.1714
 otranto,setup_slack_ns,0.181217
 otranto,synth_cells,127791
 otranto,timed_endpoints,88380
