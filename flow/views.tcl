@@ -20,8 +20,8 @@ if {$view in {func shift}} {
   exit
 }
 
-# a timing view of one corner, with only that corner's libraries loaded, because with several
-# loaded the faster views take the slow corner's delays
+# a timing view of one corner, with only that corner's libraries loaded so that no view can take
+# another corner's delays
 read_views $view
 read_db $out/8_final.odb
 read_spef $out/final.spef
