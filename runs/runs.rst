@@ -110,3 +110,13 @@ at the fast corner.
      - 4
      - 0
      - 2.12
+   * - :doc:`10 <10_pocket_blockage_trial>`
+     - b095579 and a trial blockage
+     - 4
+     - global route, dropped
+     - +0.151
+     - 0
+     - +0.095
+     - 1
+     - not run
+     - 2.04 (placement)
