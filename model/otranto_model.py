@@ -387,10 +387,11 @@ def decimate(xr, xi, start, frequency_word, stuck_bit=None):
         c1 = (i3 - previous(i3)) & MASK34
 
         # comb registers as the decimator stores them after the previous strobe
-        comb1 = previous(c1)
+        difference = previous(c1)
+        comb1 = difference
         if stuck_bit is not None and part == 0:
             comb1 = comb1 & ~(1 << stuck_bit)
-        comb2 = (previous(c1) - previous(comb1)) & MASK34
+        comb2 = (difference - previous(comb1)) & MASK34
         c3 = (c1 - comb1 - comb2) & MASK34
         c3 = np.where(c3 >= (1 << 33), c3 - (1 << 34), c3)
         out.append((c3 + (1 << 17)) >> 18)
