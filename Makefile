@@ -137,10 +137,35 @@ own-checks: gds
 	scripts/listed_miss.sh checks $(MAKE) checks CHECK_DB=$(OUT)/8_final.odb CLOCK_WIRES=extract
 	scripts/listed_miss.sh equivalence $(MAKE) equivalence EQ_NETLIST=$(OUT)/final.v
 
-# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of it
+# the stricter antenna reading of the routed GDS (flow/antenna_strict.py), about an hour on one core
+ANTENNA_OUT := $(BUILD)/antenna
+.PHONY: antenna-strict antenna-probe
+antenna-strict: $(OUT)/final.gds flow/antenna_strict.py
+	python3 flow/antenna_strict.py $(OUT)/final.gds $(DESIGN) $(ANTENNA_OUT)/block 4
+
+# the same check on two inverters: it must pass a small plate on the input, and fail a large one
+# that only a higher metal joins to its driver, which the kit's own deck passes
+antenna-probe: flow/antenna_strict.py flow/antenna_probe_gds.py
+	@mkdir -p $(ANTENNA_OUT)
+	$(PYTHON) flow/antenna_probe_gds.py clean $(ANTENNA_OUT)/clean.gds
+	python3 flow/antenna_strict.py $(ANTENNA_OUT)/clean.gds antenna_probe $(ANTENNA_OUT)/clean 1
+	$(PYTHON) flow/antenna_probe_gds.py late_driver $(ANTENNA_OUT)/late_driver.gds
+	python3 flow/antenna_strict.py $(ANTENNA_OUT)/late_driver.gds antenna_probe $(ANTENNA_OUT)/late_driver 1 \
+		> $(ANTENNA_OUT)/late_driver.txt; status=$$?; cat $(ANTENNA_OUT)/late_driver.txt; \
+		test $$status -eq 1 && grep -q "^antenna-strict: Ant.b_Metal2 " $(ANTENNA_OUT)/late_driver.txt \
+		|| { echo "antenna-probe: FAIL, the check did not find the Metal2 plate (exit $$status)"; exit 1; }
+	@echo "antenna-probe: PASS, the small plate passed and the large one failed on Metal2"
+
+# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
+# it, with the stricter antenna reading beside it
 .PHONY: signoff
-signoff: own-checks views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+signoff: own-checks views antenna-probe
+	scripts/listed_miss.sh antenna-strict $(MAKE) antenna-strict > $(BUILD)/antenna-strict.log 2>&1 & \
+		antenna=$$!; \
+		$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS); signoff=$$?; \
+		wait $$antenna; antenna_status=$$?; \
+		cat $(BUILD)/antenna-strict.log; \
+		test $$signoff -eq 0 && test $$antenna_status -eq 0
 
 # continuous integration: model tests, the testbench alone and one run at a time so that its run
 # time is measured on a quiet machine, coverage and mutants beside the flow to the routed GDS, the
@@ -159,4 +184,5 @@ ci:
 		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	$(MAKE) own-checks
+	$(MAKE) antenna-probe
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)

@@ -120,3 +120,13 @@ at the fast corner.
      - 1
      - not run
      - 2.04 (placement)
+   * - :doc:`11 <11_strict_antenna_check>`
+     - d3dbe3a
+     - 4
+     - stricter antenna check of run 09's layout
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12
