@@ -14,7 +14,7 @@ import sys
 
 import klayout.db as db
 
-METAL1, VIA1, METAL2, VIA2, METAL3 = (8, 0), (19, 0), (10, 0), (29, 0), (30, 0)
+VIA1, METAL2, VIA2, METAL3 = (19, 0), (10, 0), (29, 0), (30, 0)
 CELL = "sg13g2_inv_1"
 # pin shapes of the kit's inverter (its LEF): input A and output Y on Metal1, in um
 PIN_A = (0.31, 1.52, 0.625, 1.85)
