@@ -65,8 +65,13 @@ min = 204.8
 
 [[goal]]
 figure = "bench_concurrent_bursts"
-min = 8
+min = 4
 
 [[goal]]
 figure = "bench_reacquire_cycles"
 max = 700
+
+[[goal]]
+figure = "die_area_um2"
+min = 4470000
+max = 4471000

@@ -2,8 +2,8 @@ include = "signoff/otranto.limits.toml"
 design = "design.json"
 patience = 3
 
-# the locked plan of 200,000 cells is twice the requirements' 100,000; this holds the netlist to
-# 1.5 times the requirements' figure
+# the sign-off command fits runs of about 150,000 cells at 130 nm on this machine, so the netlist is
+# held to 0.75 of the locked cell ceiling
 [limits]
 size_ratio = 0.75
 
