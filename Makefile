@@ -27,7 +27,7 @@ define stage
 	@grep -h "^$(3):" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: all synth rules floorplan scan pdn place cts grt route final gds views image check-floorplan compliance reserved-probe clean
+.PHONY: all synth rules floorplan scan pdn place cts grt route final gds views image congestion-image check-floorplan compliance reserved-probe clean
 all: gds views
 
 synth: $(OUT)/synth/$(DESIGN).v
@@ -106,6 +106,15 @@ views: $(VIEW_FILES) flow/check_views.py
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
 		|| { tail -25 $(LOGS)/route_image.log; exit 1; }
+
+# the router's congestion map of the global route; the heat map needs a window, kept offscreen
+CONGESTION_TOOL ?= openroad -gui -no_init
+$(REPORTS)/congestion.png: flow/congestion_image.tcl $(OUT)/6_grt.odb
+	QT_QPA_PLATFORM=offscreen OUT=$(OUT) RULES=$(RULES) THREADS=$(THREADS) IMAGE=$@ $(CONGESTION_TOOL) flow/congestion_image.tcl \
+		> $(LOGS)/congestion_image.log 2>&1 || { tail -25 $(LOGS)/congestion_image.log; exit 1; }
+	@test -s $@ && test -s $(REPORTS)/congestion.csv
+
+congestion-image: $(REPORTS)/congestion.png
 
 $(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/image.log 2>&1 \

@@ -69,22 +69,26 @@ placed at R0 with its pins facing south and a macro on the south edge at MX with
 north.
 
 The north row holds the power memory and the lane buffers of lanes 0 to ceil(``LANES``/2) - 1. The
-south row holds the candidate memory and the buffers of the remaining lanes. Each row starts 80 um
-from the west end of the core, which keeps the southwest corner free for the clock entry and leaves
-the northwest corner for the ring pins. The detector macro is placed as near to the region boundary
-as the lane buffers allow, and each buffer as near to the centre of its lane column. A row of n
-lane buffers needs
+south row holds the candidate memory and the buffers of the remaining lanes. The north row starts
+one halo (40.32 um, on the site grid) from the west end of the core, above the channelizer column,
+so the strip west of the power memory lies inside its halo and holds no cells, and the ring pins sit
+on the north edge above that strip. The south row starts 80 um from the west end, which keeps the
+southwest corner free for the clock entry, and its candidate memory is placed as near to the region
+boundary as the lane buffers allow. Each buffer is placed as near to the centre of its lane column
+as it can be. A row of n lane buffers needs
 
 .. math::
 
-   L_{row} = 80 + 784.48 + n \, (416.64 + 40) \ \mathrm{um}
+   L_{row} = s + 784.48 + n \, (416.64 + 40) \ \mathrm{um}
+
+with s = 40.32 um for the north row and 80 um for the south row, which is the longer one:
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
      - buffers in the north row
-     - row length (um)
+     - south row length (um)
    * - 4
      - 2
      - 1777.8
@@ -102,10 +106,14 @@ The floorplan script stops with ``FIT FAILED`` and a non-zero exit when a row is
 core. It also stops when the channelizer column does not fit the west region or leaves too little of
 the west edge for its pins.
 
-The channelizer's memories stand in a column on the west edge below the power memory, 80 um under
-it: bank 0 at R0, then the channelizer logic, bank 1 at MX with its pins facing bank 0, and the
-twiddle table at R0 two halos below bank 1. The gap between the banks is the channelizer's cell
-area at 62% over the width of the west region, and at least two halos.
+The channelizer's memories stand in a column one halo in from the west edge of the core, below the
+power memory: bank 0 at R0, then the channelizer logic, bank 1 at MX with its pins facing bank 0,
+and the twiddle table at R0 two halos below bank 1. The strip between the column and the die edge
+is the halo, so no cell is placed beside a bank and the strip is a routing channel about 50 um wide
+along the whole column. Bank 0 stands 120 um below the power memory, which leaves one halo of rows
+between the two halos for the registers at the power memory's data outputs; those rows open to the
+east, so no cell is shut in between a macro and the die edge. The gap between the banks is the
+channelizer's cell area at 62% over the width of the west region, and at least two halos.
 
 Regions
 =======
@@ -113,11 +121,13 @@ Regions
 The west region holds the input stage, the channelizer, the detector and the ring interface. The
 east region holds the lanes and the band between the lane rows. Its boundary is found by bisection
 so that both regions come out equally full, counting the free area outside macros and halos. The
-boundary cannot move west of the channelizer column (416.64 um plus a halo).
+boundary cannot move west of the channelizer column (40.32 um, 416.64 um and a halo).
 
 The band carries the lane bus, the scheduler, the BCH decoder and the record output. Its height is
-the area of those units at 62% over the width of the east region, and at least 80 um, centred on
-the middle of the core. The lanes stand in ceil(``LANES``/2) columns above the band and the rest
+the area of those units at 55% over the width of the east region, and at least 80 um, centred on
+the middle of the core. The band is filled less than the regions because the lane bus and the
+lanes' records also cross it on their way east. At 62% its horizontal layers ran one or two tracks
+over capacity where they pass a TopMetal1 strap's via stacks near the middle of the band. The lanes stand in ceil(``LANES``/2) columns above the band and the rest
 below it. The columns of each row are cut so that they hold equal free area, which compensates for
 the detector macros that reach into the first column.
 
@@ -326,21 +336,20 @@ Routing
 
 Global routing uses Metal2 to Metal5 for signals and Metal4 to Metal5 for the clock nets above the
 leaves. The reserved Metal5 tracks are routing obstructions from the power grid stage on. The
-layer adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps the
-detailed route short. Setup and hold are repaired once more on the global routes, inside an
+layer adjustments are 0.4 on Metal2, 0.25 on Metal3 and 0.15 on Metal4 and Metal5. Setup and hold are repaired once more on the global routes, inside an
 incremental route, and antenna violations are cured with diodes.
 
-The detailed route follows only a global route without overflow (``ROUTE_OVERFLOW=1`` routes
-anyway, for a trial). Fill cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, no decap cells) are placed first, the router works from Metal1 to Metal5 and its
-violations are counted in the stage report. Every stage writes its database and DEF, so each stage
-starts again from the one before it.
+The detailed route follows only a global route without overflow, read from the router's
+congestion report after the last incremental route (``ROUTE_OVERFLOW_LIMIT`` raises the limit for
+a trial). Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) are placed first,
+the router works from Metal1 to Metal5 and its violations are counted in the stage report. Every
+stage writes its database and DEF, so each stage starts again from the one before it.
 
-At ``LANES`` = 4 the global route ends with 28 gcell edges one track over their adjusted capacity.
-Most of them lie in the columns of the TopMetal1 straps, where the rail stacks take Metal2 to Metal4
-tracks and the TopVia1 landings take Metal5, and where horizontal demand is highest: in the band
-between the lane columns and in lane 3. Routability-driven placement took the count from 34 to 28,
-and lower Metal2 and Metal3 adjustments changed nothing, so the detailed route has not been run.
+``make congestion-image`` draws the router's congestion map of the global route. Where cells were
+shut in between the power memory, the first bank and the die edge, their nets to the channelizer
+ran along the 10 um margin beside the bank and left three tracks of overflow there. The column's
+inset and the rows under the power memory removed them, and the lower fill of the band removed the
+last ones beside the TopMetal1 strap in the middle of the band (see the runs).
 
 Checks
 ======

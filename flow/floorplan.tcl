@@ -102,6 +102,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$core_site getHeight]]
 set site_width [um [$core_site getWidth]]
+set column_inset [snap $column_inset $site_width]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
@@ -147,9 +148,9 @@ set columns [expr {($lanes + 1) / 2}]
 set north_buffers [lrange $buffers 0 [expr {$columns - 1}]]
 set south_buffers [lrange $buffers $columns end]
 
-# a row of macros along one edge, first the detector macro near the region
-# boundary, then the lane buffers near their column centres
-proc place_row {start first rest ideals} {
+# a row of macros along one edge, first the detector macro (near the region boundary when
+# pulled, else at the start), then the lane buffers near their column centres
+proc place_row {start pull first rest ideals} {
   set widths [list [macro_width $first]]
   foreach inst $rest {
     lappend widths [macro_width $inst]
@@ -159,7 +160,10 @@ proc place_row {start first rest ideals} {
     return [list $need {}]
   }
   set slack [expr {$::core_width - $need}]
-  set first_x [snap [expr {min(max($start, $::boundary - [lindex $widths 0] / 2), $start + $slack)}] $::site_width]
+  set first_x [snap $start $::site_width]
+  if {$pull} {
+    set first_x [snap [expr {min(max($start, $::boundary - [lindex $widths 0] / 2), $start + $slack)}] $::site_width]
+  }
   set xs [list $first_x]
   set x [expr {$first_x + [lindex $widths 0] + $::halo}]
   foreach inst $rest ideal $ideals {
@@ -200,7 +204,7 @@ proc free_area {box} {
 proc plan {boundary} {
   set ::boundary $boundary
   set east_width [expr {$::core_width - $boundary}]
-  set band_height [expr {max($::min_band_height, [area_of $::band_units] / $::utilization / $east_width)}]
+  set band_height [expr {max($::min_band_height, [area_of $::band_units] / $::band_utilization / $east_width)}]
   set ::band_low [snap_down [expr {($::core_height - $band_height) / 2}] $::row_height]
   set ::band_high [snap [expr {($::core_height + $band_height) / 2}] $::row_height]
   set column_width [expr {$east_width / $::columns}]
@@ -208,8 +212,8 @@ proc plan {boundary} {
   for {set j 0} {$j < $::columns} {incr j} {
     lappend ideals [expr {$boundary + ($j + 0.5) * $column_width - [macro_width [lindex $::buffers 0]] / 2}]
   }
-  lassign [place_row $::ring_pin_segment $::power $::north_buffers $ideals] ::north_need ::north_xs
-  lassign [place_row $::corner_clearance $::cand $::south_buffers \
+  lassign [place_row $::column_inset 0 $::power $::north_buffers $ideals] ::north_need ::north_xs
+  lassign [place_row $::corner_clearance 1 $::cand $::south_buffers \
     [lrange $ideals 0 [expr {[llength $::south_buffers] - 1}]]] ::south_need ::south_xs
   if {$::north_xs eq {} || $::south_xs eq {}} {
     return {}
@@ -230,9 +234,9 @@ proc plan {boundary} {
   foreach inst $::south_buffers x [lrange $::south_xs 1 end] {
     lappend ::planned [list $inst $x 0 MX]
   }
-  lappend ::planned [list $::bank0 0 $::bank0_y R0]
-  lappend ::planned [list $::bank1 0 $::bank1_y MX]
-  lappend ::planned [list $::twiddle 0 $::twiddle_y R0]
+  lappend ::planned [list $::bank0 $::column_inset $::bank0_y R0]
+  lappend ::planned [list $::bank1 $::column_inset $::bank1_y MX]
+  lappend ::planned [list $::twiddle $::column_inset $::twiddle_y R0]
 
   # lane columns of each row hold equal free area
   set ::regions {}
@@ -287,7 +291,7 @@ proc plan {boundary} {
 
 # boundary where the west region and the lanes come out equally full
 set failures {}
-set low [expr {[macro_width $bank0] + $halo}]
+set low [expr {$column_inset + [macro_width $bank0] + $halo}]
 set high [expr {$core_width / 2}]
 if {[plan $low] eq {}} {
   lappend failures [format "north edge needs %.1f um and south edge %.1f um for their macros with %.0f um halos, the core is %.1f um wide" \

@@ -12,10 +12,12 @@ source $rules_dir/routing_layers.tcl
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# the router writes the report only where some gcell is over capacity, so each route starts
+# without one and a route that leaves none has no overflow
 proc overflow_of {path} {
   set total 0
   if {![file exists $path]} {
-    return -1
+    return 0
   }
   set file [open $path]
   while {[gets $file line] >= 0} {
@@ -66,6 +68,7 @@ global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_timing -hold
 detailed_placement
+file delete $reports/grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 timing_line $file "after repair"

@@ -111,12 +111,21 @@ set core_margin_y 11.34
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set corner_clearance 80.0
-set ring_pin_segment 80.0
-set chan_column_gap 80.0
 set min_band_height 80.0
 set pin_layer_hor Metal3
 set pin_layer_ver Metal2
 set pin_min_distance 2
+
+# the channelizer column and the power memory stand one halo in from the west edge, so the strip
+# beside them holds no cells and serves as a routing channel
+set column_inset $halo
+
+# rows between the power memory and the first bank, one halo high, hold the power memory's
+# output registers at its pins
+set chan_column_gap 120.0
+
+# the band is filled less than the regions, because the lane bus and the records cross it
+set band_utilization 0.55
 
 # power grid
 set rail_width 0.44
@@ -132,9 +141,7 @@ set func_sdc [env_or FUNC_SDC constraints/otranto_func.sdc]
 set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}]
 
 # routing
-# a few single-track overflows beside the channelizer column are left to the detailed router,
-# which clears them; more than this stops the flow before detailed routing
-set route_overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 10]
+set route_overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 0]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.1
