@@ -87,21 +87,39 @@ $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 # hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
 # clock arrivals resolved, and a timing view of each corner
 VIEWS_DIR := $(OUT)/views
+VIEWS_CHECK := $(OUT)/views_check
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)
+
+$(VIEWS_DIR)/$(DESIGN).lef: flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb
+	$(call stage,flow/views.tcl,9_views_abstract,views,VIEW=abstract)
+
+# the abstract as the router writes it, every layer in use obstructed over the die
+$(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -f $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	@test -f $@
-
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
 
-views: $(VIEW_FILES) flow/check_views.py
-	python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN)
+.PHONY: views-check views-probes
+views: views-check views-probes
+
+views-check: $(VIEW_FILES) flow/check_views.py
+	$(CHECK_VIEWS)
+
+# the check on a bad input, which it must fail: the abstract with Metal5 obstructed over the whole die
+views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef flow/check_views.py
+	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
+		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
+		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
+		|| { echo "views-probe: FAIL, the check passed the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
+	@echo "views-probe: PASS, the view check failed the whole-die Metal5 obstruction"
 
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
