@@ -85,11 +85,13 @@ $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 	@tail -1 $(LOGS)/gds.log
 
 # hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
-# clock arrivals resolved, and a timing view of each corner
+# clock arrivals resolved, and a timing view of each mode at each corner
 VIEWS_DIR := $(OUT)/views
 VIEWS_CHECK := $(OUT)/views_check
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+MODES := func shift
+CORNERS := slow typ fast
+TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)

@@ -2,6 +2,7 @@ import argparse
 import math
 import re
 
+MODES = ("func", "shift")
 CORNERS = ("fast", "typ", "slow")
 
 
@@ -190,23 +191,25 @@ def main():
         failures.append("the abstract has no supply pin shapes")
 
     # timing views against the block and against each other
-    delays = {}
-    for corner in CORNERS:
-        lib_signal, lib_supply, delays[corner] = liberty_view("%s/%s_%s.lib" % (args.views, args.design, corner), args.design)
-        if lib_signal != signal or lib_supply != supply:
-            failures.append("%s timing view pins differ from the block's: %s" % (
-                corner, sorted((lib_signal | lib_supply) ^ (signal | supply))[:8]))
-        if not delays[corner]:
-            failures.append("%s timing view has no output delay" % corner)
-    outputs = set.intersection(*(set(d) for d in delays.values()))
-    for pin in sorted(outputs):
-        ladder = [delays[corner][pin] for corner in CORNERS]
-        if not ladder[0] < ladder[1] < ladder[2]:
-            failures.append("output %s delay %s ns at the corners %s does not rise from fast to slow" % (
-                pin, "/".join("%.3f" % d for d in ladder), "/".join(CORNERS)))
+    outputs = {}
+    for mode in MODES:
+        delays = {}
+        for corner in CORNERS:
+            lib_signal, lib_supply, delays[corner] = liberty_view("%s/%s_%s_%s.lib" % (args.views, args.design, mode, corner), args.design)
+            if lib_signal != signal or lib_supply != supply:
+                failures.append("%s timing view at %s pins differ from the block's: %s" % (
+                    mode, corner, sorted((lib_signal | lib_supply) ^ (signal | supply))[:8]))
+            if not delays[corner]:
+                failures.append("%s timing view at %s has no output delay" % (mode, corner))
+        outputs[mode] = set.intersection(*(set(d) for d in delays.values()))
+        for pin in sorted(outputs[mode]):
+            ladder = [delays[corner][pin] for corner in CORNERS]
+            if not ladder[0] < ladder[1] < ladder[2]:
+                failures.append("%s output %s delay %s ns at the corners %s does not rise from fast to slow" % (
+                    mode, pin, "/".join("%.3f" % d for d in ladder), "/".join(CORNERS)))
 
-    print("views: %d signal pins, %d supply pins, die %g x %g um, %d outputs with delays at every corner" % (
-        len(signal), len(supply), size[0], size[1], len(outputs)))
+    print("views: %d signal pins, %d supply pins, die %g x %g um, outputs with delays at every corner: %s" % (
+        len(signal), len(supply), size[0], size[1], ", ".join("%d %s" % (len(outputs[mode]), mode) for mode in MODES)))
     print("views: abstract %s: %s" % (abstract, summary))
     for failure in failures[:20]:
         print("views: FAIL " + failure)

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-set view [env_or VIEW slow]
+set view [env_or VIEW func_slow]
 set views_dir $out/views
 file mkdir $views_dir
 
@@ -89,13 +89,14 @@ if {$view in {func shift}} {
   exit
 }
 
-# a timing view of one corner, with only that corner's libraries loaded so that no view can take
-# another corner's delays
-read_views $view
+# a timing view of one mode at one corner, with only that corner's libraries loaded so that no
+# view can take another corner's delays
+lassign [split $view _] mode corner
+read_views $corner
 read_db $out/8_final.odb
 read_spef $out/final.spef
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc $func_sdc
-write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib
-puts "views: $view timing view written"
+read_sdc constraints/${design}_$mode.sdc
+write_timing_model -library_name ${design}_${mode}_$corner $views_dir/${design}_${mode}_$corner.lib
+puts "views: $mode timing view at the $corner corner written"
