@@ -109,19 +109,43 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
 
-.PHONY: views-check views-probes
-views: views-check views-probes
+.PHONY: views-check views-top views-probes
+views: views-check views-top views-probes
 
 views-check: $(VIEW_FILES) flow/check_views.py
 	$(CHECK_VIEWS)
 
-# the check on a bad input, which it must fail: the abstract with Metal5 obstructed over the whole die
-views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef flow/check_views.py
+# a bare top with the block from its abstract, read by the router one mode and corner a session
+TOP_DIR := $(VIEWS_CHECK)/top
+TOP_READ = $(FLOW_ENV) TOP_DIR=$(TOP_DIR) $(PNR) flow/top_read.tcl
+
+$(TOP_DIR)/$(DESIGN)_top.v: flow/top_shell.py $(VIEW_FILES)
+	python3 flow/top_shell.py $(VIEWS_DIR)/$(DESIGN).lef $(DESIGN) $(TOP_DIR) \
+		$(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
+	@mkdir -p $(LOGS)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		log=$(LOGS)/top_$${mode}_$$corner.log; \
+		MODE=$$mode CORNER=$$corner $(TOP_READ) > $$log 2>&1 || status=1; \
+		grep -h "^top:" $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
+
+# both checks on a bad input, which each must fail: the abstract with Metal5 obstructed over the
+# whole die, and the bare top with one pin taken out of the abstract (BAD_PIN)
+BAD_PIN ?= rec_valid
+views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py flow/top_read.tcl
 	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
 		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
 		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
 		|| { echo "views-probe: FAIL, the check passed the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
-	@echo "views-probe: PASS, the view check failed the whole-die Metal5 obstruction"
+	perl -0pe 's/^  PIN $(BAD_PIN)\n.*?^  END $(BAD_PIN)\n//ms' $(VIEWS_DIR)/$(DESIGN).lef \
+		> $(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef
+	MODE=func CORNER=slow ABSTRACT=$(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef $(TOP_READ) \
+		> $(LOGS)/top_without_$(BAD_PIN).log 2>&1; status=$$?; grep -h "^top:" $(LOGS)/top_without_$(BAD_PIN).log; \
+		test $$status -ne 0 && grep -q "^top: FAIL .*$(BAD_PIN)" $(LOGS)/top_without_$(BAD_PIN).log \
+		|| { echo "views-probe: FAIL, the top read passed an abstract without $(BAD_PIN) (exit $$status)"; exit 1; }
+	@echo "views-probe: PASS, the view check failed the whole-die Metal5 obstruction and the top read failed without $(BAD_PIN)"
 
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
