@@ -95,6 +95,8 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)
+# the router's design rule check of a wire on every reserved track over the abstract
+ABSTRACT_PROBE = $(FLOW_ENV) $(PNR) flow/abstract_probe.tcl
 
 $(VIEWS_DIR)/$(DESIGN).lef: flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb
 	$(call stage,flow/views.tcl,9_views_abstract,views,VIEW=abstract)
@@ -112,8 +114,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 .PHONY: views-check views-top views-probes
 views: views-check views-top views-probes
 
-views-check: $(VIEW_FILES) flow/check_views.py
+views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl
 	$(CHECK_VIEWS)
+	@mkdir -p $(LOGS)
+	$(ABSTRACT_PROBE) > $(LOGS)/abstract_probe.log 2>&1; status=$$?; \
+		grep -h "^abstract:" $(LOGS)/abstract_probe.log || tail -20 $(LOGS)/abstract_probe.log; exit $$status
 
 # a bare top with the block from its abstract, read by the router one mode and corner a session
 TOP_DIR := $(VIEWS_CHECK)/top
@@ -131,21 +136,26 @@ views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
 		grep -h "^top:" $$log || { tail -20 $$log; status=1; }; \
 	done; done; exit $$status
 
-# both checks on a bad input, which each must fail: the abstract with Metal5 obstructed over the
-# whole die, and the bare top with one pin taken out of the abstract (BAD_PIN)
+# the checks on bad inputs, which each must fail: the abstract with Metal5 obstructed over the whole
+# die, and the bare top with one pin taken out of the abstract (BAD_PIN)
 BAD_PIN ?= rec_valid
-views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py flow/top_read.tcl
+views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py \
+		flow/abstract_probe.tcl flow/top_read.tcl
 	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
 		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
 		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
 		|| { echo "views-probe: FAIL, the check passed the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
+	ABSTRACT=$(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(ABSTRACT_PROBE) > $(LOGS)/abstract_probe_whole_layers.log 2>&1; \
+		status=$$?; grep -h "^abstract:" $(LOGS)/abstract_probe_whole_layers.log; \
+		test $$status -eq 1 && grep -q "^abstract: .* [1-9][0-9]* design rule markers" $(LOGS)/abstract_probe_whole_layers.log \
+		|| { echo "views-probe: FAIL, the router found no marker over the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
 	perl -0pe 's/^  PIN $(BAD_PIN)\n.*?^  END $(BAD_PIN)\n//ms' $(VIEWS_DIR)/$(DESIGN).lef \
 		> $(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef
 	MODE=func CORNER=slow ABSTRACT=$(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef $(TOP_READ) \
 		> $(LOGS)/top_without_$(BAD_PIN).log 2>&1; status=$$?; grep -h "^top:" $(LOGS)/top_without_$(BAD_PIN).log; \
 		test $$status -ne 0 && grep -q "^top: FAIL .*$(BAD_PIN)" $(LOGS)/top_without_$(BAD_PIN).log \
 		|| { echo "views-probe: FAIL, the top read passed an abstract without $(BAD_PIN) (exit $$status)"; exit 1; }
-	@echo "views-probe: PASS, the view check failed the whole-die Metal5 obstruction and the top read failed without $(BAD_PIN)"
+	@echo "views-probe: PASS, the view check and the router failed the whole-die Metal5 obstruction, and the top read failed without $(BAD_PIN)"
 
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
