@@ -100,3 +100,10 @@ set ::timing_view 1
 read_sdc constraints/${design}_$mode.sdc
 write_timing_model -library_name ${design}_${mode}_$corner $views_dir/${design}_${mode}_$corner.lib
 puts "views: $mode timing view at the $corner corner written"
+
+# a view keeps the reset pins only as recovery arcs, so the share of their bound that the block
+# leaves to the top is reported here
+foreach pin {rst_n ring_rst_n} {
+  set path [lindex [find_timing_paths -from [get_ports $pin] -path_delay max -sort_by_slack] 0]
+  puts [format "views: %s %s: %s to the flip-flops it clears, slack %.3f ns" $mode $corner $pin [get_property $path slack]]
+}
