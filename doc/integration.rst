@@ -2,10 +2,22 @@
 Otranto integration
 =====================
 
-The block ``otranto`` is delivered as one hard macro of 2,582.40 x 1,731.24 um with its signal pins
-on the die edge (Metal2 and Metal3) and its supplies on TopMetal1. ``make views`` writes the views
-below into ``build/otranto/views``, beside the GDS, netlist and parasitics that ``make`` leaves in
-``build/otranto``. Every view is written from the routed database, each in a session of its own.
+The block ``otranto`` is placed in the chip as one hard macro of 2,582.40 x 1,731.24 um. Its signal
+pins lie on the die edge on Metal2 and Metal3, its supplies are vertical TopMetal1 straps, and one
+horizontal Metal5 track in four over its core is left empty for the chip's own wires. It has two
+clocks, ``clk`` at 127.5 MHz and ``ring_clk`` at 25 MHz, which are asynchronous to each other, and
+two timing modes: ``func`` for operation and ``shift`` for scan shift.
+
+The layout figures are those of the routed block of run 09 (commit ``d53c755``, layout unchanged
+since run 07). The figures of the views are those of run 12 (commit ``ed304ce``) on that layout.
+Figures marked [#rc]_ rest on the one extraction described under Parasitics.
+
+Views
+=====
+
+``make views`` writes the views from the routed database into ``build/otranto/views``, each in a
+router session of its own. ``make`` leaves the layout, netlist and parasitics in
+``build/otranto``.
 
 .. list-table::
    :header-rows: 1
@@ -20,86 +32,483 @@ below into ``build/otranto/views``, beside the GDS, netlist and parasitics that 
      - ``views/otranto.lef``
      - size, pins with their antenna data, and obstructions
    * - timing
-     - ``views/otranto_slow.lib``, ``views/otranto_typ.lib``, ``views/otranto_fast.lib``
-     - one cell at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+     - ``views/otranto_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER ``slow``, ``typ`` or
+       ``fast``
+     - one cell at 1.08 V 125 C, 1.20 V 25 C or 1.32 V -40 C, with the clock trees inside
    * - netlist
      - ``final.v``
      - the routed netlist, scan chains and clock tree included
    * - parasitics
      - ``final.spef``
-     - extracted with the flow platform's extraction rules
+     - one extraction for all corners
    * - constraints
      - ``views/otranto_func.sdc``, ``views/otranto_shift.sdc``
-     - each mode's constraints with every port budget's reference register resolved
+     - each mode's constraints, with the reference register of every port budget resolved
 
-Pins and supplies
-=================
+The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
 
-The pins keep the sides given in the floorplan document (section Pins). ``VDD`` and ``VSS`` are the
-TopMetal1 straps, 2.2 um wide, one pair every 75.6 um across the whole core, and the top's grid
-must reach them from TopMetal2. The abstract obstructs every layer from Metal1 to TopMetal1 over
-the whole die, so the top routes across the block on TopMetal2 only and meets the signal pins at
-the die edge.
+The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole die. Metal5 is obstructed
+everywhere but along the reserved tracks. TopMetal2 holds nothing of the block and is free for the
+chip.
 
-Timing views
-============
+Pins
+====
 
-A timing view is written with only its own corner's libraries loaded. With the slow and fast
-libraries in one session, a view can carry the slow delays at the fast corner and so hide hold
-misses at the top. The views use the ``func`` constraints with the block's 5% derates and its
-uncertainty, with the clock trees propagated over the extracted wires. They are written without
-the driving cell that the block's own constraints put on every input, since a view would count
-that cell's delay into every arc from an input.
-
-The clock trees sit inside the views. Input setup and hold and the clock-to-output delays are
-therefore taken at the clock pins and include the block's insertion delay. The worst values at the
-smallest slew and load are:
+The pins keep the sides given in the floorplan document (Otranto floorplan, section Pins). Each
+signal pin is 0.2 um wide and reaches 0.72 um into the die. Positions are pin centres, with the
+origin at the southwest corner of the die.
 
 .. list-table::
    :header-rows: 1
 
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk``
+     - west
+     - Metal3
+     - y 31.50
+   * - ``time_count``, ``smp_i``, ``smp_q``, ``rst_n``, ``smp_valid``
+     - west
+     - Metal3
+     - y 483.00 to 544.32
+   * - ``rec_data``, ``rec_last``, ``rec_ready``, ``rec_valid``
+     - east
+     - Metal3
+     - y 619.92 to 976.92
+   * - ``ring_rst_n``, ``ring_out_frame``, ``ring_out``, ``ring_in_frame``, ``ring_in``,
+       ``ring_clk``
+     - north
+     - Metal2
+     - x 130.56 to 148.80
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - x 10.56 to 147.84
+   * - ``VDD``, ``VSS``
+     - straps over the core
+     - TopMetal1
+     - see Supplies
+
+Clocks
+======
+
+``clk`` enters on the west edge 31.5 um above the southwest corner, beside the root buffer of the
+block's tree, and ``ring_clk`` on the north edge among the ring pins. Both trees lie inside the
+block and inside its timing views, which carry each tree's delay as clock tree path arcs and count
+every other arc from the clock pin.
+
+.. list-table:: Clock trees at the registers [#rc]_
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ns)
+     - ``clk`` skew (ns)
+     - ``clk`` mean arrival (ns)
+     - ``ring_clk`` insertion (ns)
+     - ``ring_clk`` skew (ns)
+   * - slow
+     - 2.732
+     - 0.245
+     - 2.607
+     - 0.917
+     - 0.009
+   * - typ
+     - 1.759
+     - 0.151
+     - 1.672
+     - 0.623
+     - 0.007
+   * - fast
+     - 1.215
+     - 0.113
+     - 1.149
+     - 0.454
+     - 0.006
+
+Insertion is the latest arrival over the 14,244 ``clk`` sinks and the 312 ``ring_clk`` sinks, and
+skew the spread of their arrivals (clock check, run 09). The mean arrival is the sign-off's (run 06,
+same layout). The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead
+of the chip's registers that exchange data with the block, so that both sides see the same edge.
+
+Port budgets
+============
+
+Each port budget is the delay outside the block, counted from the mean ``clk`` or ``ring_clk``
+arrival at the block's registers. The delivered constraints name the register nearest that mean as
+the budget's reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - ``func`` max (ns)
+     - ``shift`` max (ns)
+     - min (ns)
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
+     - ``clk``
+     - in
+     - 3.1
+     - 3.1
+     - 0
+   * - ``time_count``
+     - ``clk``
+     - in
+     - 3.5
+     - 3.5
+     - 0
+   * - ``rec_ready``
+     - ``clk``
+     - in
+     - 3.9
+     - 3.9
+     - 0
+   * - ``rec_valid``, ``rec_data``, ``rec_last``
+     - ``clk``
+     - out
+     - 3.9
+     - 3.9
+     - 0
+   * - ``ring_in``, ``ring_in_frame``
+     - ``ring_clk``
+     - in
+     - 20.0
+     - 20.0
+     - 0
+   * - ``ring_out``, ``ring_out_frame``
+     - ``ring_clk``
+     - out
+     - 20.0
+     - 20.0
+     - 0
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - ``clk``
+     - in, out
+     - 3.9215
+     - 20.0
+     - 0
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - ``ring_clk``
+     - in, out
+     - 20.0
+     - 20.0
+     - 0
+   * - ``scan_en``, ``test_mode``
+     - none
+     - in
+     - held at 0
+     - held at 1
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - ``clk``, ``ring_clk``
+     - in
+     - see Resets
+     - see Resets
+     -
+
+In ``func`` ``clk`` has a period of 7.843 ns and ``ring_clk`` one of 40 ns. In ``shift`` both run
+at 40 ns. Setup uncertainty is 0.235 ns and hold uncertainty 0.05 ns, with 5% derates
+early and late, and every output is loaded with 10 fF. The block's constraints drive every input
+with an ``sg13g2_buf_4``. The timing views are written without it, so the chip's own drivers are
+counted instead.
+
+Timing views
+============
+
+Each timing view is written with only its own corner's libraries loaded, from its mode's
+constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ at the reset
+pins only. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
+the recovery before ``clk`` at the pin grows by about 5.6 ns at the slow corner. The other arcs of
+the two modes agree within 0.2 ps, and the scan ports carry the same arcs in both.
+
+.. list-table:: Latest recovery before the clock at the pin [#rc]_
+   :header-rows: 1
+
    * - Arc
-     - slow
-     - typ
-     - fast
-   * - ``clk`` insertion delay, latest (ns)
-     - 2.55
-     - 1.64
-     - 1.14
-   * - minimum ``clk`` period (ns)
-     - 7.659
-     - 4.772
-     - 3.226
-   * - input hold after ``clk``, worst (ns)
-     - 1.813
-     - 1.201
-     - 0.843
-   * - input setup before ``clk``, worst (ns)
-     - 0.412
-     - 0.239
-     - 0.104
-   * - ``clk`` to output, latest (ns)
-     - 4.738
-     - 3.016
-     - 2.027
-   * - ``clk`` to output, earliest (ns)
-     - 3.215
-     - 2.043
-     - 1.402
+     - Mode
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``rst_n`` to ``clk``
+     - ``func``
+     - -1.149
+     - -0.704
+     - -0.486
+   * - ``rst_n`` to ``clk``
+     - ``shift``
+     - 4.447
+     - 2.816
+     - 1.891
+   * - ``ring_rst_n`` to ``ring_clk``
+     - ``func``
+     - 0.927
+     - 0.607
+     - 0.414
+   * - ``ring_rst_n`` to ``ring_clk``
+     - ``shift``
+     - 3.236
+     - 2.065
+     - 1.357
 
-Because inputs must hold for up to 1.8 ns after ``clk`` at the pin, the top either delivers the
-block's clock early by about its insertion delay or gives the input ports that much hold margin.
-Delay exceptions that name an end point, such as those between ``clk`` and ``ring_clk``, are not
-carried into the views, so a view can time a port path more tightly than the block's own
-constraints do.
+A top therefore times scan shift, and the release of the resets in test, with the ``shift`` views.
 
-One parasitics file, from the platform's single set of extraction rules, serves all three corners.
-The sign-off command extracts each corner separately and is the reference for the block's own
-timing.
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a two-flip-flop
+synchronizer in their own clock. A domain leaves reset on the second rising edge of its clock after
+its pin rises. With ``test_mode`` high the pins act on the flip-flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum assertion
+     - Release
+   * - ``rst_n``
+     - core, and the crossing's ring side through a synchronizer
+     - 4 ``ring_clk`` cycles (160 ns)
+     - second ``clk`` edge after the pin rises
+   * - ``ring_rst_n``
+     - register ring, and the crossing's core side through a synchronizer
+     - 4 ``ring_clk`` cycles (160 ns)
+     - second ``ring_clk`` edge after the pin rises
+
+The minimum assertion covers the synchronizers on both sides of the ring crossing. The first ring
+write after a core reset must follow its end by at least four ``ring_clk`` cycles (Otranto-SARP
+interface, section Resets).
+
+The block bounds each reset pin's path to the flip-flops it clears by 7.843 ns, with the pin's
+input delay at 0 and clock latency ignored. The chip's path from its reset source to the pin must
+fit in what the block leaves of that bound:
+
+.. list-table:: Slack of the reset bound inside the block [#rc]_
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``rst_n``
+     - ``func``
+     - 7.298
+     - 7.501
+     - 7.615
+   * - ``rst_n``
+     - ``shift``
+     - 1.683
+     - 3.959
+     - 5.227
+   * - ``ring_rst_n``
+     - ``func``
+     - 6.690
+     - 7.106
+     - 7.332
+   * - ``ring_rst_n``
+     - ``shift``
+     - 4.379
+     - 5.647
+     - 6.389
+
+The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
+Note that a top that applies the same bound through a view reads more slack than this table gives, 3.931 ns for
+``rst_n`` in ``shift`` at the slow corner. The recovery arc of a view already has the clock
+insertion taken off, and ignoring clock latency at the top drops it a second time, so the table is
+the figure to use.
+
+Scan
+====
+
+The scan chains are stitched by location after placement. There are ``3*LANES + 2`` chains, 14 at
+``LANES`` = 4, each from ``scan_in[i]`` to ``scan_out[i]``. Every ``scan_in`` reaches its first
+flip-flop through a buffer beside the pin, and the last flip-flop of each chain drives ``scan_out``
+through another buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 12
+     - ``clk``
+     - 1,095
+   * - 13
+     - ``ring_clk``
+     - 312
+
+In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns. In operation both are
+low. ``scan_en`` drives a tree of 2,080 buffers to the 14,547 scan enables and the clock gates' test
+enables, and neither pin is timed in any view.
+
+Exceptions left out of the views
+================================
+
+A timing view cannot carry a delay exception that names an end point, nor a case analysis. The
+constraints of both modes hold these, and the top must put each one back in its own terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint in the block
+     - In the views
+     - What the top constrains instead
+   * - ``set_max_delay -ignore_clock_latency 7.843`` from ``ring_clk`` to ``clk`` and from ``clk``
+       to ``ring_clk``
+     - left out. The crossing's paths lie inside the block and are signed off there.
+     - ``clk`` and ``ring_clk`` as asynchronous clock groups, so that no path through the block's
+       pins is timed between them as synchronous
+   * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
+     - left out
+     - covered by the asynchronous clock groups
+   * - ``set_max_delay -ignore_clock_latency 7.843`` from ``rst_n`` and ``ring_rst_n``
+     - recovery arcs against both clocks, which check each pin against ``clk`` and ``ring_clk`` as
+       if it were synchronous
+     - a maximum delay without clock latency from the chip's reset source to each pin, within the
+       slack that the block leaves (see Resets), in place of a recovery check against the block's
+       clocks
+   * - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - no removal arc
+     - no removal check at the pins
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in ``func`` and 1 in ``shift``
+     - no arc on either pin
+     - both pins held in each mode, and changed only with the clocks stopped, since the ``scan_en``
+       tree is timed nowhere
+
+Reserved tracks
+===============
+
+One horizontal Metal5 track in four is kept empty over the whole core for the chip's own wires, such
+as those from the receive front end to the downlink formatter. The tracks lie on the Metal5 grid
+from the die origin, every fourth track from the first, at y = 1.68 k um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - layer, direction
+     - Metal5, horizontal
+   * - track pitch, offset
+     - 0.42 um, 0
+   * - reserved
+     - one track in 4 from track 0, 1.68 um apart
+   * - wire width
+     - 0.2 um
+   * - reserved tracks over the core
+     - 1,017, from y = 11.76 to 1,718.64 um
+   * - opening in the abstract
+     - 0.68 um, and 1.04 um at the first and last track
+
+The routed block, from which the GDS is streamed, has no shape on any reserved track (compliance
+check of run 09, 0 of 68,677 Metal5 shapes). With a 0.2 um Metal5 wire on each of the 1,017 tracks
+across the core, the router's design rule check of the routed block finds no marker (reserved-track
+probe of run 09). The probe's wires end at the core, and in the 10.08 um margins east and west of it only
+the compliance check covers the tracks. The seven tracks of each die margin, south and north of the
+core, are not reserved and stay obstructed.
+
+The chip may route one minimum-width Metal5 wire on each reserved track, centred on it, from edge to
+edge of the block. The wire must not be wider, leave the track or change layer inside the block's
+outline, since Metal4 and TopMetal1 are obstructed there. In the abstract each track is open over
+its wire and the spacing to the strips of obstruction beside it, which the layer's spacing table sets
+at 0.24 um for the 1.0 um strips between tracks and at 0.6 um for the strips beyond the first and
+last track, which are over 10 um high. So only a centred minimum-width wire fits.
+
+The block was timed without these wires. A chip wire on a reserved track couples to the block's
+Metal5 wires on the neighbouring tracks, 0.22 um away, and that coupling is in neither the block's
+timing nor its views.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are 34 vertical TopMetal1 straps each, 2.2 um wide, from y = 11.12 to
+1,720.12 um. A ``VSS`` strap starts at x = 22.58 um and a ``VDD`` strap at x = 60.38 um, and each
+repeats every 75.6 um. Below them the block has its own grid of Metal5 straps and Metal1 rails.
+
+The chip's grid reaches the straps from TopMetal2. Its horizontal TopMetal2 straps cross the block,
+which has nothing on that layer, and TopVia2 arrays join them to each ``VDD`` and ``VSS`` strap where
+they cross. In the chip's grid script this is a macro grid over the block with only a connection from
+TopMetal2 to TopMetal1.
+
+The block's static drop is 0.28% of the supply (3.4 mV) at 83.2 mW in the workload, fed at all 34
+straps of each net (sign-off, runs 06 and 09). The limit of 3% holds from the chip's supply to the
+block's cells, and the chip's drop to the straps adds to the block's, so the chip may drop at most
+2.72% up to the straps.
+
+Reading the views in a top
+==========================
+
+``make views`` reads the abstract and every timing view into a bare top, ``otranto_top``, which a
+script generates from the abstract with the block's pin names as its ports. Each mode and corner is
+read in a router session of its own, with the delivered constraints less their reference registers,
+which a top cannot see through a view. The budgets then count from the clock edge at the top's
+``clk`` port, which reaches the block's pin with no latency. The worst paths in ``func`` are:
+
+.. list-table:: Slack in the bare top, ``func`` [#rc]_
+   :header-rows: 1
+
+   * - Path
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - setup from a west input (``time_count[20]``)
+     - 3.859
+     - 3.983
+     - 4.088
+   * - setup to an east output (``rec_last``)
+     - -0.103
+     - 1.274
+     - 2.050
+   * - hold from a west input (``smp_q[15]``)
+     - -1.857
+     - -1.239
+     - -0.904
+   * - hold to an east output (``rec_data[57]``)
+     - 3.095
+     - 1.947
+     - 1.318
+
+The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.86 ns
+after the clock at the block's pin, and the outputs change up to 3.8 ns after it at the slow corner.
+Both close once the
+chip's tree delivers the block's clock early by about the mean arrival, as under Clocks, because
+the budgets then count from the same edge as inside the block.
+
+Parasitics
+==========
+
+One parasitics file, ``final.spef``, serves all three corners. The router extracts it from the
+routed block with the extraction rules of the flow platform (the ihp-sg13g2 platform of
+OpenROAD-flow-scripts), which hold a single model. The kit's own set-up for LibreLane names the same
+file as its nominal RC corner. There is only one because the platform has no minimum or maximum RC
+rules for this extractor, and the kit's rules for those corners are left unused by its own set-up.
+The sign-off command's extraction also reads this one model at each corner. The corners therefore
+change the cells' delays and not the wires', and the figures marked [#rc]_ would move with a
+minimum or maximum RC.
 
 Checks
 ======
 
-``make views`` ends with a check of the views against the routed block: the abstract's size and
-pins equal the die and the block's pins, each timing view has every pin of the block, and every
-output's delay rises from the fast to the typical to the slow view.
+``make views`` fails unless all of these hold:
+
+* The abstract's size and pins equal the die and the routed block's pins, every timing view has every
+  pin of the block, and each output's delay rises from the fast to the typical to the slow view in
+  both modes.
+* In the abstract, Metal1 to Metal4 and TopMetal1 are obstructed over the die and no layer above,
+  every reserved track over the core leaves room from edge to edge for a 0.2 um wire by the layer's
+  spacing table, and every other Metal5 track is blocked.
+* The router's design rule check of a top with the abstract and a 0.2 um Metal5 wire across it on
+  every reserved track finds no marker.
+* The bare top links every pin of the abstract and of the timing view, and has a path from a west
+  input and to an east output, in each mode at each corner.
+
+It then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
+with Metal5 obstructed over the whole die, has all 1,017 tracks blocked and gives 1,017 markers. The
+bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin).
+
+.. [#rc] Rests on the single extraction of the routed block's wires (see Parasitics).
