@@ -130,3 +130,13 @@ at the fast corner.
      - 4
      - 0
      - 2.12
+   * - :doc:`12 <12_views_for_the_chip>`
+     - ed304ce
+     - 4
+     - hand-off views of run 09's layout
+     - +0.181
+     - 0
+     - +0.119 (fast)
+     - 4
+     - 0
+     - 2.12
