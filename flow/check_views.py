@@ -69,10 +69,12 @@ def lef_view(path, design):
     layer = None
     for line in (obs.group(1).splitlines() if obs else []):
         words = line.split()
-        if words[:1] == ["LAYER"]:
+        if len(words) == 3 and words[0] == "LAYER":
             layer = words[1]
-        elif words[:1] == ["RECT"]:
+        elif len(words) == 6 and words[0] == "RECT" and layer:
             obstructions.setdefault(layer, []).append(tuple(round(float(v) * units) for v in words[1:5]))
+        elif words:
+            raise SystemExit("views: FAIL the abstract's obstruction line '%s' is not read by this check" % line.strip())
     return (float(size.group(1)), float(size.group(2))), signal, supply, obstructions, supply_layers
 
 
