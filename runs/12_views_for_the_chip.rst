@@ -92,7 +92,8 @@ blocked, first at y = 11.76 um.
 Not checked
 ===========
 
-No chip floorplan has placed the abstract or routed real nets on the reserved tracks. Wires drawn on
+No chip floorplan has placed the abstract, routed real nets on the reserved tracks or joined the
+supply straps from TopMetal2. Wires drawn on
 them were checked for design rules only. The coupling between such wires and the block's own
 Metal5 wires is in neither the block's timing nor its views. The reserved-track probe of the routed
 block covers the core's width, and the 10.08 um margins east and west of it only by the compliance
