@@ -85,23 +85,77 @@ $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 	@tail -1 $(LOGS)/gds.log
 
 # hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
-# clock arrivals resolved, and a timing view of each corner
+# clock arrivals resolved, and a timing view of each mode at each corner
 VIEWS_DIR := $(OUT)/views
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,slow typ fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_CHECK := $(OUT)/views_check
+MODES := func shift
+CORNERS := slow typ fast
+TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)
+# the router's design rule check of a wire on every reserved track over the abstract
+ABSTRACT_PROBE = $(FLOW_ENV) $(PNR) flow/abstract_probe.tcl
+
+$(VIEWS_DIR)/$(DESIGN).lef: flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb
+	$(call stage,flow/views.tcl,9_views_abstract,views,VIEW=abstract)
+
+# the abstract as the router writes it, every layer in use obstructed over the die
+$(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -f $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	@test -f $@
-
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 	$(call stage,flow/views.tcl,9_views_$*,views,VIEW=$*)
 
-views: $(VIEW_FILES) flow/check_views.py
-	python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN)
+.PHONY: views-check views-top views-probes
+views: views-check views-top views-probes
+
+views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl
+	$(CHECK_VIEWS)
+	@mkdir -p $(LOGS)
+	$(ABSTRACT_PROBE) > $(LOGS)/abstract_probe.log 2>&1; status=$$?; \
+		grep -h "^abstract:" $(LOGS)/abstract_probe.log || tail -20 $(LOGS)/abstract_probe.log; exit $$status
+
+# a bare top with the block from its abstract, read by the router one mode and corner a session
+TOP_DIR := $(VIEWS_CHECK)/top
+TOP_READ = $(FLOW_ENV) TOP_DIR=$(TOP_DIR) $(PNR) flow/top_read.tcl
+
+$(TOP_DIR)/$(DESIGN)_top.v: flow/top_shell.py $(VIEW_FILES)
+	python3 flow/top_shell.py $(VIEWS_DIR)/$(DESIGN).lef $(DESIGN) $(TOP_DIR) \
+		$(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
+	@mkdir -p $(LOGS)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		log=$(LOGS)/top_$${mode}_$$corner.log; \
+		MODE=$$mode CORNER=$$corner $(TOP_READ) > $$log 2>&1 || status=1; \
+		grep -h "^top:" $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
+
+# the checks on bad inputs, which each must fail: the abstract with Metal5 obstructed over the whole
+# die, and the bare top with one pin taken out of the abstract (BAD_PIN)
+BAD_PIN ?= rec_valid
+views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py \
+		flow/abstract_probe.tcl flow/top_read.tcl
+	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
+		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
+		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
+		|| { echo "views-probe: FAIL, the check passed the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
+	ABSTRACT=$(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(ABSTRACT_PROBE) > $(LOGS)/abstract_probe_whole_layers.log 2>&1; \
+		status=$$?; grep -h "^abstract:" $(LOGS)/abstract_probe_whole_layers.log; \
+		test $$status -eq 1 && grep -q "^abstract: .* [1-9][0-9]* design rule markers" $(LOGS)/abstract_probe_whole_layers.log \
+		|| { echo "views-probe: FAIL, the router found no marker over the whole-die Metal5 obstruction (exit $$status)"; exit 1; }
+	perl -0pe 's/^  PIN $(BAD_PIN)\n.*?^  END $(BAD_PIN)\n//ms' $(VIEWS_DIR)/$(DESIGN).lef \
+		> $(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef
+	MODE=func CORNER=slow ABSTRACT=$(VIEWS_CHECK)/$(DESIGN)_without_$(BAD_PIN).lef $(TOP_READ) \
+		> $(LOGS)/top_without_$(BAD_PIN).log 2>&1; status=$$?; grep -h "^top:" $(LOGS)/top_without_$(BAD_PIN).log; \
+		test $$status -ne 0 && grep -q "^top: FAIL .*$(BAD_PIN)" $(LOGS)/top_without_$(BAD_PIN).log \
+		|| { echo "views-probe: FAIL, the top read passed an abstract without $(BAD_PIN) (exit $$status)"; exit 1; }
+	@echo "views-probe: PASS, the view check and the router failed the whole-die Metal5 obstruction, and the top read failed without $(BAD_PIN)"
 
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
