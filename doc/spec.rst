@@ -389,10 +389,34 @@ of accepted samples.
 Sizing
 ======
 
-``LANES`` sets the size. Trial synthesis gave 23,939 cells a lane and 27,264 cells of shared
-units, 218,656 cells at eight lanes, whose outline at 62% utilization broke the 7 mm2 limit.
-Among the values 4 to 10 whose macros fit, four lanes (119,396 cells) come nearest the planned
-100,000, so ``LANES`` is 4. The design accepts at most four concurrent bursts.
+``LANES`` sets the size. The plan counted about 10,000 cells a lane and 20,000 of shared units,
+which gave about 100,000 cells and 13 SRAMs at eight lanes. Trial synthesis gave 23,939 cells a
+lane and 27,264 cells of shared units, 218,656 cells at eight lanes, whose outline at 62%
+utilization broke the 7 mm2 limit. Among the values 4 to 10 whose macros fit, four lanes (119,396
+cells in that trial) come nearest the planned 100,000, so ``LANES`` is 4. The design accepts at
+most four concurrent bursts.
+
+As built, the block has 127,791 synthesized cells, about 25,800 in each lane, and nine SRAM
+instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instances
+     - Use
+   * - 512x32
+     - 6
+     - the channelizer's two banks and one buffer in each lane
+   * - 512x64
+     - 1
+     - the detector's power memory
+   * - 256x32
+     - 1
+     - the twiddle table
+   * - 64x64
+     - 1
+     - the candidate memory
 
 RTL freeze
 ==========
