@@ -76,7 +76,9 @@ Survivors that remain, each answered by a reason rather than a test:
   gate stops is used while the lane is idle.
 * 29 and 30, lost resets of the lane-bus stages and of the bit-sync history, are flushed by the two
   cycles for which the synchronizer holds the core in reset, and by every assignment.
-* 108 (control), bit sync's end flag stuck at 0, is redundant at the 16-cycle sample spacing.
+* 108 (control), bit sync's end flag stuck at 0, changes no output at any accepted sample
+  spacing. After a message end or time-out no sample enters bit sync before the lane's next
+  assignment clears the flag, and record-port back-pressure does not change that (run 12).
 
 Not run or not judged here: the kit's extra DRC rules and density rules, DRC inside the kit's
 SRAMs (black boxes), glitch power, and current density. The ``rtl`` check rests 2,033 of 45,280
