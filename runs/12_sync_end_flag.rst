@@ -3,8 +3,9 @@ Run 12: bit sync's end flag, mutant 108
 =========================================
 
 Commit ``29abcc6``, RTL frozen at ``1eb578a``, ``LANES = 4``. The sign-off command's function
-checks ran on the unchanged testbench, and scratch builds of it ran with bit sync's end flag held
-at 0 by hand, at several sample spacings and with back-pressure on the record port.
+checks ran on the unchanged testbench, scratch builds of it ran with bit sync's end flag held at
+0 by hand, at several sample spacings and with back-pressure on the record port, and a scratch
+proof covered one lane.
 
 Cause
 =====
@@ -199,10 +200,30 @@ The testbench and its cases are unchanged, so their run time is too. The 41 s li
 to 48 s measured in CI, on a host that other work kept at a load average of about 10. The lock
 check had nothing to compare in this worktree.
 
+Proof
+=====
+
+A scratch proof (SymbiYosys, k-induction with Yices) takes one lane with the clock gate modelled
+as the kit's latch and the clock toggling on every step. The SRAM's read data and stage c's two
+bit decisions are left free, so every burst content is included, and so are the commands,
+``msg_ready`` and the configuration. Two assumptions carry what the input stage and the lane bus
+guarantee: strobes at least 16 cycles apart, and a decimation strobe only after 63 strobes
+without one. The property is that ``c_valid`` and ``done`` are never both high on an edge of bit
+sync's clock outside a clear. Counters of the cycles and strobes since the last strobe and the
+last decimation strobe tie every stage of the table to its cycle, and bound a held sample by the
+replay's reads and drain. With these 33 invariants the property holds by induction over 40 steps
+(20 cycles), in 5 seconds.
+
+The proof does not close with the spacing assumption relaxed to 15 cycles, with decimation
+strobes every 32 strobes, or with a mixer that takes samples while the lane is idle. Cover runs
+reached an assignment with a sample in the mixer, and a replay, within 13 steps. Events that need
+a decimated sample, over 1,000 cycles in, were not reached by a cover run. The proof's files are
+not kept in the project.
+
 Not checked
 ===========
 
-No formal proof backs the argument. A scratch proof of the lane alone, with the input stage's
-spacing and decimation as assumptions and the bit decisions left free, did not finish in 25
-minutes with the clock gate modelled, nor with it taken as always open. The sign-off command draws
-the mutant in lane 3 only. Lanes 0 to 2 were checked by the scratch simulations alone.
+The proof starts from one reset, and a later reset returns the lane to the same state. That the
+flag drives nothing but stage d, and so that the ports follow, rests on reading the RTL. The
+sign-off command draws the mutant in lane 3 only. The lanes are identical, so the proof covers
+lanes 0 to 2 as well, and the simulations held the flag at 0 in each of them.
