@@ -8,8 +8,9 @@ horizontal Metal5 track in four over its core is left empty for the chip's own w
 clocks, ``clk`` at 127.5 MHz and ``ring_clk`` at 25 MHz, which are asynchronous to each other, and
 two timing modes: ``func`` for operation and ``shift`` for scan shift.
 
-The layout figures are those of the routed block of run 09 (commit ``d53c755``, layout unchanged
-since run 07). The figures of the views are those of run 12 (commit ``ed304ce``) on that layout.
+The layout figures are those of the routed block of run 13 (commit ``16bfb36``), which run 15
+rebuilt unchanged from a clean checkout of commit ``b2014ea`` and signed off. The figures of the
+views are those that ``make views`` wrote from it at that commit.
 Figures marked [#rc]_ rest on the one extraction described under Parasitics.
 
 Views
@@ -72,20 +73,20 @@ origin at the southwest corner of the die.
    * - ``time_count``, ``smp_i``, ``smp_q``, ``rst_n``, ``smp_valid``
      - west
      - Metal3
-     - y 483.00 to 544.32
+     - y 459.48 to 520.80
    * - ``rec_data``, ``rec_last``, ``rec_ready``, ``rec_valid``
      - east
      - Metal3
-     - y 619.92 to 976.92
+     - y 600.60 to 938.28
    * - ``ring_rst_n``, ``ring_out_frame``, ``ring_out``, ``ring_in_frame``, ``ring_in``,
        ``ring_clk``
      - north
      - Metal2
-     - x 130.56 to 148.80
+     - x 31.68 to 49.92
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x 10.56 to 147.84
+     - x 10.56 to 180.48
    * - ``VDD``, ``VSS``
      - straps over the core
      - TopMetal1
@@ -109,27 +110,27 @@ every other arc from the clock pin.
      - ``ring_clk`` insertion (ns)
      - ``ring_clk`` skew (ns)
    * - slow
-     - 2.732
-     - 0.245
-     - 2.607
-     - 0.917
+     - 2.960
+     - 0.244
+     - 2.828
+     - 0.882
      - 0.009
    * - typ
-     - 1.759
-     - 0.151
-     - 1.672
-     - 0.623
+     - 1.905
+     - 0.158
+     - 1.822
+     - 0.583
      - 0.007
    * - fast
-     - 1.215
-     - 0.113
-     - 1.149
-     - 0.454
-     - 0.006
+     - 1.324
+     - 0.120
+     - 1.263
+     - 0.412
+     - 0.007
 
 Insertion is the latest arrival over the 14,244 ``clk`` sinks and the 312 ``ring_clk`` sinks, and
-skew the spread of their arrivals (clock check, run 09). The mean arrival is the sign-off's (run 06,
-same layout). The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead
+skew the spread of their arrivals (clock check, run 13). The mean arrival is the one that the
+sign-off command's timing takes as the reference of the port budgets (run 13). The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead
 of the chip's registers that exchange data with the block, so that both sides see the same edge.
 
 Port budgets
@@ -221,10 +222,12 @@ Timing views
 Each timing view is written with only its own corner's libraries loaded, from its mode's
 constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ at the reset
 pins only. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
-the recovery before ``clk`` at the pin grows by about 5.6 ns at the slow corner. The other arcs of
-the two modes agree within 0.2 ps, and the scan ports carry the same arcs in both.
+the recovery before ``clk`` at the pin grows by about 5.1 ns at the slow corner. The other arcs of
+the two modes agree within 0.4 ps where their tables have the same shape. ``rec_data[36]`` at the
+typical corner and ``rec_data[25]`` at the fast corner have tables of another shape in one mode and
+were not compared. The scan ports carry the same arcs in both modes.
 
-.. list-table:: Latest recovery before the clock at the pin [#rc]_
+.. list-table:: Recovery before the clock at the pin, largest value of the view's table [#rc]_
    :header-rows: 1
 
    * - Arc
@@ -234,24 +237,24 @@ the two modes agree within 0.2 ps, and the scan ports carry the same arcs in bot
      - fast (ns)
    * - ``rst_n`` to ``clk``
      - ``func``
-     - -1.149
-     - -0.704
-     - -0.486
+     - -1.399
+     - -0.868
+     - -0.602
    * - ``rst_n`` to ``clk``
      - ``shift``
-     - 4.447
-     - 2.816
-     - 1.891
+     - 3.690
+     - 2.344
+     - 1.501
    * - ``ring_rst_n`` to ``ring_clk``
      - ``func``
-     - 0.927
-     - 0.607
-     - 0.414
+     - 0.857
+     - 0.541
+     - 0.362
    * - ``ring_rst_n`` to ``ring_clk``
      - ``shift``
-     - 3.236
-     - 2.065
-     - 1.357
+     - 3.961
+     - 2.508
+     - 1.641
 
 A top therefore times scan shift, and the release of the resets in test, with the ``shift`` views.
 
@@ -296,27 +299,27 @@ fit in what the block leaves of that bound:
      - fast (ns)
    * - ``rst_n``
      - ``func``
-     - 7.298
-     - 7.501
-     - 7.615
+     - 7.381
+     - 7.559
+     - 7.656
    * - ``rst_n``
      - ``shift``
-     - 1.683
-     - 3.959
-     - 5.227
+     - 2.296
+     - 4.351
+     - 5.555
    * - ``ring_rst_n``
      - ``func``
-     - 6.690
-     - 7.106
-     - 7.332
+     - 6.743
+     - 7.150
+     - 7.371
    * - ``ring_rst_n``
      - ``shift``
-     - 4.379
-     - 5.647
-     - 6.389
+     - 3.640
+     - 5.182
+     - 6.090
 
 The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
-Note that a top that applies the same bound through a view reads more slack than this table gives, 3.931 ns for
+Note that a top that applies the same bound through a view reads more slack than this table gives, 4.690 ns for
 ``rst_n`` in ``shift`` at the slow corner. The recovery arc of a view already has the clock
 insertion taken off, and ignoring clock latency at the top drops it a second time, so the table is
 the figure to use.
@@ -406,9 +409,9 @@ from the die origin, every fourth track from the first, at y = 1.68 k um.
      - 0.68 um, and 1.04 um at the first and last track
 
 The routed block, from which the GDS is streamed, has no shape on any reserved track (compliance
-check of run 09, 0 of 68,677 Metal5 shapes). With a 0.2 um Metal5 wire on each of the 1,017 tracks
+check of run 13, 0 of 69,690 Metal5 shapes). With a 0.2 um Metal5 wire on each of the 1,017 tracks
 across the core, the router's design rule check of the routed block finds no marker (reserved-track
-probe of run 09). The probe's wires end at the core, and in the 10.08 um margins east and west of it only
+probe of run 13). The probe's wires end at the core, and in the 10.08 um margins east and west of it only
 the compliance check covers the tracks. The seven tracks of each die margin, south and north of the
 core, are not reserved and stay obstructed.
 
@@ -435,8 +438,8 @@ which has nothing on that layer, and TopVia2 arrays join them to each ``VDD`` an
 they cross. In the chip's grid script this is a macro grid over the block with only a connection from
 TopMetal2 to TopMetal1.
 
-The block's static drop is 0.28% of the supply (3.4 mV) at 83.2 mW in the workload, fed at all 34
-straps of each net (sign-off, runs 06 and 09). The limit of 3% holds from the chip's supply to the
+The block's static drop is 0.28% of the supply (3.4 mV) at 83.9 mW in the workload, fed at all 34
+straps of each net (sign-off, run 15). The limit of 3% holds from the chip's supply to the
 block's cells, and the chip's drop to the straps adds to the block's, so the chip may drop at most
 2.72% up to the straps.
 
@@ -456,25 +459,25 @@ which a top cannot see through a view. The budgets then count from the clock edg
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - setup from a west input (``time_count[20]``)
-     - 3.859
-     - 3.983
-     - 4.088
-   * - setup to an east output (``rec_last``)
-     - -0.103
-     - 1.274
-     - 2.050
-   * - hold from a west input (``smp_q[15]``)
-     - -1.857
-     - -1.239
-     - -0.904
-   * - hold to an east output (``rec_data[57]``)
-     - 3.095
-     - 1.947
-     - 1.318
+   * - setup from a west input (``time_count[28]``)
+     - 4.225
+     - 4.214
+     - 4.245
+   * - setup to an east output (``rec_data[31]``)
+     - -0.342
+     - 1.126
+     - 1.948
+   * - hold from a west input (``smp_i[9]``)
+     - -2.036
+     - -1.355
+     - -0.982
+   * - hold to an east output (``rec_data[56]``)
+     - 3.258
+     - 2.043
+     - 1.383
 
-The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.86 ns
-after the clock at the block's pin, and the outputs change up to 3.8 ns after it at the slow corner.
+The two negative slacks come from the missing clock latency. Inputs must hold for up to 2.04 ns
+after the clock at the block's pin, and the outputs change up to 4.05 ns after it at the slow corner.
 Both close once the
 chip's tree delivers the block's clock early by about the mean arrival, as under Clocks, because
 the budgets then count from the same edge as inside the block.
@@ -487,9 +490,10 @@ routed block with the extraction rules of the flow platform (the ihp-sg13g2 plat
 OpenROAD-flow-scripts), which hold a single model. The kit's own set-up for LibreLane names the same
 file as its nominal RC corner. There is only one because the platform has no minimum or maximum RC
 rules for this extractor, and the kit's rules for those corners are left unused by its own set-up.
-The sign-off command's extraction also reads this one model at each corner. The corners therefore
-change the cells' delays and not the wires', and the figures marked [#rc]_ would move with a
-minimum or maximum RC.
+In the views the corners therefore change the cells' delays and not the wires', and the figures
+marked [#rc]_ would move with a minimum or maximum RC. The sign-off command extracts each corner
+itself from the same rules and takes its maximum and minimum RC as that model's capacitance times
+1.12 and 0.88, so the block's own sign-off timing covers that spread and the views do not.
 
 Checks
 ======
