@@ -205,7 +205,7 @@ congestion with the global router's layer adjustments.
 
 The placement report lists the 20 worst endpoints with the units of their start and end, and the
 worst slack, failing endpoints and total negative slack of each unit before and after setup
-repair. With the current RTL at ``LANES`` = 4:
+repair. In run 15, at ``LANES`` = 4:
 
 .. list-table::
    :header-rows: 1
@@ -214,33 +214,36 @@ repair. With the current RTL at ``LANES`` = 4:
      - worst slack before repair (ns)
      - failing endpoints
      - worst slack after repair (ns)
-   * - lane 0 (CIC output)
-     - -1.193
-     - 40
-     - 0.292
-   * - lane 2
-     - -0.836
-     - 25
-     - 0.210
+   * - record output
+     - -1.525
+     - 13
+     - 0.770
    * - lane 3
-     - -0.644
-     - 10
-     - 0.186
-   * - detector (power memory read)
-     - -0.358
-     - 12
-     - 0.170
-   * - channelizer
-     - -0.326
-     - 9
-     - 0.309
+     - -1.026
+     - 45
+     - 0.286
+   * - lane 0
+     - -0.556
+     - 21
+     - 0.449
    * - lane 1
-     - -0.270
-     - 8
-     - 0.279
+     - -0.484
+     - 29
+     - 0.382
+   * - lane 2
+     - -0.291
+     - 21
+     - 0.393
+   * - detector (power memory read)
+     - -0.267
+     - 3
+     - 0.355
+   * - channelizer
+     - -0.010
+     - 1
+     - 0.468
 
-Setup repair removes about 4,600 buffers, inserts 3,300 and resizes 16,000 cells. Its longest
-string of ``rebuffer`` cells is seven deep, on the fanout of a lane's valid pipeline.
+Setup repair removes about 6,200 buffers, inserts 4,400 and resizes 19,500 cells.
 
 Scan chains
 ===========
@@ -311,22 +314,22 @@ margin at sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - figure (slow corner, ``LANES`` = 4)
+   * - figure (slow corner, ``LANES`` = 4, run 15, placement wires)
      - value
    * - trunk length
-     - 2,377 um
+     - 2,498 um
    * - branch taps (latency at the tap output)
-     - 1.150 to 1.242 ns
+     - 1.286 to 1.384 ns
    * - ``clk`` insertion delay, all 14,244 sinks
-     - 2.817 ns
+     - 2.904 ns
    * - ``clk`` skew, all sinks
-     - 0.188 ns
+     - 0.178 ns
    * - SRAM clock pins
-     - 2.629 to 2.723 ns
+     - 2.726 to 2.820 ns
    * - ``ring_clk`` insertion delay and skew
-     - 0.973 ns, 0.012 ns
+     - 0.978 ns, 0.012 ns
    * - clock nets above the leaves
-     - 566
+     - 541
 
 The clock figures are late arrivals at the sinks, which is what the skew limit is judged on. The
 skew report of the timer also counts the clock gates' enable checks, and reads far higher.
