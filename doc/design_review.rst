@@ -152,6 +152,11 @@ Results of the flow runs
 
 The rows covered by the flow have these results on run 06 (see Runs), the routed block at commit
 ``f389c62``. The testbench rows are covered by the sign-off bench check, in which every run passes.
+Run 15 (commit ``b2014ea``) repeated them on the layout of run 13 with these changes: 0 of 69,690
+Metal5 shapes on reserved tracks, 541 clock nets above the leaves, branch taps at 1.286 to
+1.384 ns, insertion 2.960 ns and skew 0.244 ns at the slow corner and 1.324 ns and 0.120 ns at the
+fast corner, regions between 61.1% and 63.6% placed, and no overflow at global route. The probe
+with the wires one track over was not repeated.
 
 .. list-table::
    :header-rows: 1
