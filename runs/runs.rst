@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow on the full block. Timing is at the slow corner with the
 ``func`` constraints, 5% derates and 235 ps setup uncertainty; placement figures use estimated
 parasitics, and from run 04 on the figures are the routed repair's, on extracted wires, with hold
-at the fast corner.
+at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures instead.
 
 .. list-table::
    :header-rows: 1
@@ -138,5 +138,35 @@ at the fast corner.
      - 0
      - +0.119 (fast)
      - 4
+     - 0
+     - 2.12
+   * - :doc:`13 <13_west_column_and_band>`
+     - 16bfb36
+     - 4
+     - GDS, sign-off of timing and electrical rules
+     - +0.215
+     - 0
+     - +0.143 (fast)
+     - 0
+     - 0
+     - 2.12
+   * - :doc:`14 <14_sync_end_flag>`
+     - 29abcc6
+     - 4
+     - bench and mutants, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`15 <15_signoff_pass>`
+     - b2014ea
+     - 4
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.215
+     - 0
+     - +0.143 (fast)
+     - 0
      - 0
      - 2.12
