@@ -152,5 +152,10 @@ report (``report.json``), and no difference was left. The README's figures were 
 that check on the same layout in run 13 (``check: utilization 62.0 % from the scan netlist, 63.3 %
 placed``), and CI runs it on every landing.
 
+The trial was repeated on a fresh clone of the release commit, tag ``v1.0``, in 70 minutes. It
+gave SIGNOFF PASS with 29 checks passed and every own check passing, a routed DEF byte-identical
+to this run's and the same 96 figures in its report, but for the testbench's run time (57 s
+against 56 s).
+
 Not run or not judged: the kit's extra DRC rules and its density rules, DRC inside the kit's SRAMs
 (black boxes), glitch power and current density.
