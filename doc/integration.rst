@@ -130,8 +130,9 @@ every other arc from the clock pin.
 
 Insertion is the latest arrival over the 14,244 ``clk`` sinks and the 312 ``ring_clk`` sinks, and
 skew the spread of their arrivals (clock check, run 13). The mean arrival is the one that the
-sign-off command's timing takes as the reference of the port budgets (run 13). The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead
-of the chip's registers that exchange data with the block, so that both sides see the same edge.
+sign-off command's timing takes as the reference of the port budgets (run 13). The chip's tree
+must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's registers that
+exchange data with the block, so that both sides see the same edge.
 
 Port budgets
 ============
@@ -319,10 +320,10 @@ fit in what the block leaves of that bound:
      - 6.090
 
 The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
-Note that a top that applies the same bound through a view reads more slack than this table gives, 4.690 ns for
-``rst_n`` in ``shift`` at the slow corner. The recovery arc of a view already has the clock
-insertion taken off, and ignoring clock latency at the top drops it a second time, so the table is
-the figure to use.
+Note that a top that applies the same bound through a view reads more slack than this table gives,
+4.690 ns for ``rst_n`` in ``shift`` at the slow corner. The recovery arc of a view already has the
+clock insertion taken off, and ignoring clock latency at the top drops it a second time, so the
+table is the figure to use.
 
 Scan
 ====

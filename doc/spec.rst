@@ -396,7 +396,8 @@ utilization broke the 7 mm2 limit. Among the values 4 to 10 whose macros fit, fo
 cells in that trial) come nearest the planned 100,000, so ``LANES`` is 4. The design accepts at
 most four concurrent bursts.
 
-As built, the block has 127,791 synthesized cells, about 25,800 in each lane, and nine SRAM
+As built, the block has 127,791 synthesized cells by the sign-off command's count (127,800 by the
+synthesis report, which the outline below uses), about 25,800 in each lane, and nine SRAM
 instances:
 
 .. list-table::
