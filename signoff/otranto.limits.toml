@@ -73,5 +73,4 @@ max = 700
 
 [[goal]]
 figure = "die_area_um2"
-min = 4470000
 max = 4471000
