@@ -94,7 +94,9 @@ TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)
+RECOVERY_ARCS := rst_n:clk ring_rst_n:ring_clk
+CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
+	--recovery $(RECOVERY_ARCS)
 # the router's design rule check of a wire on every reserved track over the abstract
 ABSTRACT_PROBE = $(FLOW_ENV) $(PNR) flow/abstract_probe.tcl
 

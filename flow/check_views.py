@@ -97,6 +97,162 @@ def liberty_view(path, design):
     return signal, supply, delays
 
 
+def liberty_arcs(path, design):
+    # every table of every arc, with its template resolved, so that two views compare by shape
+    text = open(path).read()
+    templates = {name: " ".join(body.split()) for name, body in re.findall(r"lu_table_template\((\w+)\) \{(.*?)\}", text, re.S)}
+    text = text[text.find('cell ("%s")' % design):]
+    arcs = {}
+    for pin, body in re.findall(r'^\s*pin\("([^"]+)"\) \{\n(.*?)^    \}', text, re.M | re.S):
+        for group in body.split("timing() {")[1:]:
+            related = re.search(r'related_pin : "([^"]+)"', group)
+            kind = re.search(r"timing_type : (\w+)", group).group(1)
+            for table, template, values in re.findall(r"(\w+)\((\w+)\) \{\s*values\((.*?)\);", group, re.S):
+                key = (pin, related.group(1) if related else "", kind, table)
+                arcs[key] = (templates.get(template, template), [float(v) for v in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", values)])
+    return arcs
+
+
+def lef_pin_shapes(path, design):
+    text = open(path).read()
+    body = re.search(r"^MACRO %s\n(.*?)^END %s" % (design, design), text, re.M | re.S).group(1)
+    shapes = {}
+    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
+        for port in re.findall(r"^    PORT\n(.*?)^    END$", pin, re.M | re.S):
+            for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT .*\n)*)", port):
+                for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects):
+                    shapes.setdefault(name, []).append((layer, tuple(float(v) for v in rect)))
+    return shapes
+
+
+def sdc_budgets(path):
+    text = open(path).read()
+    periods = {clock: float(period) for clock, period in re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
+    cases = {port: value for value, port in re.findall(r"^set_case_analysis (\S+) \[get_ports \{([^}]+)\}\]", text, re.M)}
+    budgets = {}
+    for kind, value, clock, rest, port in re.findall(
+            r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\](.*)\[get_ports \{([^}]+)\}\]$", text, re.M):
+        entry = budgets.setdefault(port, {"direction": "out" if kind == "output" else "in", "clock": clock})
+        for bound in ("max", "min"):
+            if "-" + bound in rest or ("-max" not in rest and "-min" not in rest):
+                entry[bound] = float(value)
+    return periods, cases, budgets
+
+
+def bus_name(base, indices):
+    # a bus by its index ranges, highest first, as in the RTL
+    if indices == [None]:
+        return base
+    indices = sorted(indices, reverse=True)
+    ranges = []
+    for index in indices:
+        if ranges and ranges[-1][1] == index + 1:
+            ranges[-1][1] = index
+        else:
+            ranges.append([index, index])
+    return base + ",".join("[%d]" % high if high == low else "[%d:%d]" % (high, low) for high, low in ranges)
+
+
+def bus_groups(ports, key):
+    # ports by bus and by key, in order of first appearance
+    groups = {}
+    for port in ports:
+        match = re.match(r"^(.*)\[(\d+)\]$", port)
+        base, index = (match.group(1), int(match.group(2))) if match else (port, None)
+        groups.setdefault((base, key(port)), []).append(index)
+    return [(bus_name(base, indices), value) for (base, value), indices in groups.items()]
+
+
+def print_pins(shapes, signal, supply, size):
+    width, height = size
+    edges = ("west", "east", "north", "south")
+    groups = {}
+    extents = set()
+    for name in sorted(signal):
+        layer, (x1, y1, x2, y2) = shapes[name][0]
+        edge = "west" if x1 <= 0 else "east" if x2 >= width else "south" if y1 <= 0 else "north"
+        position = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+        extents.add((round(min(x2 - x1, y2 - y1), 3), round(max(x2 - x1, y2 - y1), 3)))
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        groups.setdefault((edge, layer, base), []).append((index, position))
+    rows = []
+    for (edge, layer, base), pins in groups.items():
+        low, high = min(p for _, p in pins), max(p for _, p in pins)
+        span = "%.2f" % low if low == high else "%.2f to %.2f" % (low, high)
+        axis = "y" if edge in ("west", "east") else "x"
+        rows.append((edges.index(edge), low, "views: pin %s %s %s %s %s" % (
+            bus_name(base, [i for i, _ in pins]), edge, layer, axis, span)))
+    for _, _, line in sorted(rows):
+        print(line)
+    print("views: signal pins %s um wide and deep" % ", ".join("%g x %g" % extent for extent in sorted(extents)))
+
+    for name in sorted(supply):
+        rects = [rect for _, rect in shapes[name]]
+        layers = sorted({layer for layer, _ in shapes[name]})
+        starts = sorted(x1 for x1, _, _, _ in rects)
+        pitches = sorted({round(b - a, 3) for a, b in zip(starts, starts[1:])})
+        print("views: supply %s %s, %d straps %s um wide, y %s um, first at x %.2f um, every %s um" % (
+            name, ", ".join(layers), len(rects), "/".join("%g" % w for w in sorted({round(x2 - x1, 3) for x1, _, x2, _ in rects})),
+            "/".join("%g to %g" % span for span in sorted({(y1, y2) for _, y1, _, y2 in rects})),
+            starts[0], "/".join("%g" % pitch for pitch in pitches)))
+
+
+def print_budgets(views, design):
+    modes = {mode: sdc_budgets("%s/%s_%s.sdc" % (views, design, mode)) for mode in MODES}
+    for clock in modes[MODES[0]][0]:
+        print("views: clock %s, %s ns" % (clock, ", ".join("%s %g" % (mode, modes[mode][0].get(clock, 0)) for mode in MODES)))
+
+    def figures(port):
+        entries = [modes[mode][2].get(port, {}) for mode in MODES]
+        return tuple([entries[0].get("direction"), entries[0].get("clock")] +
+                     [(entry.get("max"), entry.get("min")) for entry in entries])
+
+    ports = list(dict.fromkeys(port for mode in MODES for port in modes[mode][2]))
+    for name, (direction, clock, *bounds) in bus_groups(ports, figures):
+        print("views: budget %s %s %s, %s ns" % (name, direction, clock, ", ".join(
+            "%s max %s min %s" % (mode, *("-" if v is None else "%g" % v for v in bound)) for mode, bound in zip(MODES, bounds))))
+    ports = list(dict.fromkeys(port for mode in MODES for port in modes[mode][1]))
+    for name in ports:
+        print("views: case %s, %s" % (name, ", ".join("%s %s" % (mode, modes[mode][1].get(name, "-")) for mode in MODES)))
+
+
+def print_arcs(views, design, recovery):
+    arcs = {(mode, corner): liberty_arcs("%s/%s_%s_%s.lib" % (views, design, mode, corner), design)
+            for mode in MODES for corner in CORNERS}
+
+    # largest value of each recovery table, which the views write as a setup arc
+    for pair in recovery:
+        pin, clock = pair.split(":")
+        for mode in MODES:
+            largest = []
+            for corner in reversed(CORNERS):
+                values = [v for (arc_pin, related, kind, _), (_, table) in arcs[mode, corner].items()
+                          if arc_pin == pin and related == clock and kind.startswith(("setup", "recovery")) for v in table]
+                largest.append("%s %s" % (corner, "%.3f" % max(values) if values else "-"))
+            print("views: recovery %s to %s, %s: %s ns" % (pin, clock, mode, " ".join(largest)))
+
+    # the modes against each other, away from the reset pins
+    resets = {pair.split(":")[0] for pair in recovery}
+    spread, shapes, single = 0.0, [], []
+    for corner in reversed(CORNERS):
+        first, second = (arcs[mode, corner] for mode in MODES)
+        single += sorted({key[0] for key in set(first) ^ set(second)})
+        for key in first.keys() & second.keys():
+            if key[0] in resets:
+                continue
+            (shape, values), (other_shape, other_values) = first[key], second[key]
+            if shape != other_shape or len(values) != len(other_values):
+                shapes.append("%s %s" % (key[0], corner))
+                continue
+            spread = max([spread] + [abs(a - b) for a, b in zip(values, other_values)])
+    def counted(items):
+        return "%d (%s)" % (len(items), ", ".join(sorted(items))) if items else "0"
+
+    print("views: %s against %s away from %s: tables agree within %.2f ps, %s of another shape, %s pins with arcs in one mode only" % (
+        MODES[0], MODES[1], " and ".join(sorted(resets)), spread * 1000, counted(set(shapes)), counted(set(single))))
+
+
 def reserved_rules(path):
     return dict(re.findall(r"^set reserved_(\w+) (\S+)$", open(path).read(), re.M))
 
@@ -158,7 +314,7 @@ def check_abstract(obstructions, supply_layers, layers, rules, units, die, core)
     summary = "%s open on %d of %d reserved tracks over the core, %d of %d other tracks open, %s closed over the die" % (
         rules["layer"], len(tracks) - len(blocked), len(tracks), len(open_others), len(others),
         ", ".join(name for name in names[:top + 1] if name != rules["layer"]))
-    return summary, failures
+    return summary, failures, tracks
 
 
 def main():
@@ -169,6 +325,7 @@ def main():
     parser.add_argument("rules")
     parser.add_argument("tech_lef")
     parser.add_argument("--abstract", help="abstract to check in place of the one in the views folder")
+    parser.add_argument("--recovery", nargs="*", default=[], metavar="PIN:CLOCK", help="reset arcs to print")
     args = parser.parse_args()
 
     failures = []
@@ -184,8 +341,9 @@ def main():
         failures.append("abstract size %g x %g um, die %g x %g um" % (lef_size + size))
     if lef_signal != signal or lef_supply != supply:
         failures.append("abstract pins differ from the block's: %s" % sorted((lef_signal | lef_supply) ^ (signal | supply)))
+    tracks = []
     if supply_layers:
-        summary, abstract_failures = check_abstract(obstructions, supply_layers, tech_layers(args.tech_lef),
+        summary, abstract_failures, tracks = check_abstract(obstructions, supply_layers, tech_layers(args.tech_lef),
                                                     reserved_rules(args.rules), units, die, core)
         failures += abstract_failures
     else:
@@ -213,6 +371,15 @@ def main():
     print("views: %d signal pins, %d supply pins, die %g x %g um, outputs with delays at every corner: %s" % (
         len(signal), len(supply), size[0], size[1], ", ".join("%d %s" % (len(outputs[mode]), mode) for mode in MODES)))
     print("views: abstract %s: %s" % (abstract, summary))
+
+    # the delivered views as tables, for the integration notes
+    if not args.abstract and lef_size is not None:
+        print_pins(lef_pin_shapes(abstract, args.design), lef_signal, lef_supply, lef_size)
+        if tracks:
+            print("views: reserved tracks y %.2f to %.2f um, %.2f um apart" % (
+                tracks[0] / units, tracks[-1] / units, (tracks[1] - tracks[0]) / units if len(tracks) > 1 else 0))
+        print_budgets(args.views, args.design)
+        print_arcs(args.views, args.design, args.recovery)
     for failure in failures[:20]:
         print("views: FAIL " + failure)
     if failures:
