@@ -93,7 +93,8 @@ CORNERS := slow typ fast
 TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
-TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# the technology LEF as the flow settings name it, from the rules stage's report
+TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
 RECOVERY_ARCS := rst_n:clk ring_rst_n:ring_clk
 CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
 	--recovery $(RECOVERY_ARCS)
