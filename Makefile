@@ -117,7 +117,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 .PHONY: views-check views-top views-probes
 views: views-check views-top views-probes
 
-views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl
+views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl flow/reserved_wires.tcl
 	$(CHECK_VIEWS)
 	@mkdir -p $(LOGS)
 	$(ABSTRACT_PROBE) > $(LOGS)/abstract_probe.log 2>&1; status=$$?; \
@@ -143,7 +143,7 @@ views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
 # die, and the bare top with one pin taken out of the abstract (BAD_PIN)
 BAD_PIN ?= rec_valid
 views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py \
-		flow/abstract_probe.tcl flow/top_read.tcl
+		flow/abstract_probe.tcl flow/reserved_wires.tcl flow/top_read.tcl
 	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
 		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
 		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
@@ -186,7 +186,7 @@ compliance: $(OUT)/8_final.odb flow/compliance.tcl
 		grep -h "^compliance:" $(LOGS)/compliance.log || tail -25 $(LOGS)/compliance.log; exit $$status
 
 # a minimum-width Metal5 wire on every reserved track of the routed block, checked for design rules
-reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl
+reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl flow/reserved_wires.tcl
 	$(FLOW_ENV) $(PNR) flow/reserved_probe.tcl > $(LOGS)/reserved_probe.log 2>&1; status=$$?; \
 		grep -h "^probe:" $(LOGS)/reserved_probe.log || tail -25 $(LOGS)/reserved_probe.log; exit $$status
 

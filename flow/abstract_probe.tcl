@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $rules_dir/reserved_tracks.tcl
+source flow/reserved_wires.tcl
 set_thread_count $threads
 
 set abstract [env_or ABSTRACT $out/views/$design.lef]
@@ -42,16 +43,9 @@ $inst setPlacementStatus FIRM
 
 # a minimum-width Metal5 wire of the top on every reserved track over the block's core, from one
 # edge of the top to the other
-set layer [$tech findLayer $reserved_layer]
 set half [expr {round($reserved_width * $dbu / 2.0)}]
-set net [odb::dbNet_create $block reserved_probe]
-set swire [odb::dbSWire_create $net ROUTED]
-set wires 0
-foreach y [reserved_track_ys [expr {$core_low / double($dbu)}] [expr {$core_high / double($dbu)}]] {
-  set center [expr {round($y * $dbu) + $margin}]
-  odb::dbSBox_create $swire $layer 0 [expr {$center - $half}] $width [expr {$center + $half}] STRIPE
-  incr wires
-}
+set wires [reserved_wires $block $half [expr {$core_low / double($dbu)}] [expr {$core_high / double($dbu)}] \
+  0 $width $margin]
 
 set markers [drc_markers $out/views_check/[file rootname [file tail $abstract]]_drc.rpt]
 if {$markers < 0} {

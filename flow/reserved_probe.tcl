@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $rules_dir/reserved_tracks.tcl
+source flow/reserved_wires.tcl
 set_thread_count $threads
 
 set routed_db [env_or CHECK_DB $out/8_final.odb]
@@ -26,15 +27,9 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set reserved_phase [env_or PROBE_PHASE $reserved_phase]
-set net [odb::dbNet_create $block reserved_probe]
-set swire [odb::dbSWire_create $net ROUTED]
 set half [expr {round([$layer getWidth] / 2.0)}]
-set wires 0
-foreach y [reserved_track_ys [expr {[$core yMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] {
-  set center [expr {round($y * $dbu)}]
-  odb::dbSBox_create $swire $layer [$core xMin] [expr {$center - $half}] [$core xMax] [expr {$center + $half}] STRIPE
-  incr wires
-}
+set wires [reserved_wires $block $half [expr {[$core yMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}] \
+  [$core xMin] [$core xMax]]
 
 set markers [drc_markers $reports/reserved_probe_drc.rpt]
 if {$markers < 0} {
