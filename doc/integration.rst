@@ -10,8 +10,9 @@ two timing modes: ``func`` for operation and ``shift`` for scan shift.
 
 The layout figures are those of the routed block of run 13 (commit ``16bfb36``), which run 15
 rebuilt unchanged from a clean checkout of commit ``b2014ea`` and signed off. The figures of the
-views are those that ``make views`` wrote from it at that commit.
-Figures marked [#rc]_ rest on the one extraction described under Parasitics.
+views are those that ``make views`` wrote from it at that commit. Each table names the target or
+report that gives its figures. Figures marked [#rc]_ rest on the one extraction described under
+Parasitics.
 
 Views
 =====
@@ -50,7 +51,7 @@ The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
 
 The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole die. Metal5 is obstructed
 everywhere but along the reserved tracks. TopMetal2 holds nothing of the block and is free for the
-chip.
+chip. ``make views-check`` prints the die size and the obstructed layers (``views:`` lines).
 
 Pins
 ====
@@ -92,6 +93,10 @@ origin at the southwest corner of the die.
      - TopMetal1
      - see Supplies
 
+``make views-check`` reads the pins from the abstract and prints one ``views: pin`` line for each
+port or bus, with its edge, layer and the span of its centres, and the pin size on a
+``views: signal pins`` line. Each row above spans the lines of its ports.
+
 Clocks
 ======
 
@@ -129,10 +134,13 @@ every other arc from the clock pin.
      - 0.007
 
 Insertion is the latest arrival over the 14,244 ``clk`` sinks and the 312 ``ring_clk`` sinks, and
-skew the spread of their arrivals (clock check, run 13). The mean arrival is the one that the
-sign-off command's timing takes as the reference of the port budgets (run 13). The chip's tree
-must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's registers that
-exchange data with the block, so that both sides see the same edge.
+skew the spread of their arrivals. Both are printed by ``make clock-tree`` (``clock:`` lines, one
+corner a session), which ``make own-checks`` runs on the routed block with the wires extracted. The
+mean arrival is the one that the sign-off command's timing takes as the reference of the port
+budgets, and is read from the figures ``clock_arrival_clk_func_*`` of the sign-off report
+(``build/signoff/otranto/report.json``). The chip's tree must deliver ``clk`` to the block's pin
+about one mean arrival ahead of the chip's registers that exchange data with the block, so that both
+sides see the same edge.
 
 Port budgets
 ============
@@ -211,11 +219,16 @@ the budget's reference.
      - see Resets
      -
 
-In ``func`` ``clk`` has a period of 7.843 ns and ``ring_clk`` one of 40 ns. In ``shift`` both run
-at 40 ns. Setup uncertainty is 0.235 ns and hold uncertainty 0.05 ns, with 5% derates
-early and late, and every output is loaded with 10 fF. The block's constraints drive every input
-with an ``sg13g2_buf_4``. The timing views are written without it, so the chip's own drivers are
-counted instead.
+``make views-check`` prints the budgets of the delivered constraints of both modes
+(``views: budget`` lines, one for each port or bus), the held pins (``views: case``) and the clock
+periods (``views: clock``).
+
+In ``func`` ``clk`` has a period of 7.843 ns and ``ring_clk`` one of 40 ns. In ``shift`` both run at
+40 ns. Setup uncertainty is 0.235 ns and hold uncertainty 0.05 ns, with 5% derates early and late,
+and every output is loaded with 10 fF. These margins are set in the block's common constraints and
+written unchanged into both delivered ones. The block's constraints drive every input with an
+``sg13g2_buf_4``. The timing views are written without it, so the chip's own drivers are counted
+instead.
 
 Timing views
 ============
@@ -224,9 +237,9 @@ Each timing view is written with only its own corner's libraries loaded, from it
 constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ at the reset
 pins only. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
 the recovery before ``clk`` at the pin grows by about 5.1 ns at the slow corner. The other arcs of
-the two modes agree within 0.4 ps where their tables have the same shape. ``rec_data[36]`` at the
-typical corner and ``rec_data[25]`` at the fast corner have tables of another shape in one mode and
-were not compared. The scan ports carry the same arcs in both modes.
+the two modes agree within 0.33 ps where their tables have the same shape. Only ``rec_data[36]`` at
+the typical corner has a table of another shape in one mode, and it was not compared. Every pin,
+the scan ports included, carries the same arcs in both modes.
 
 .. list-table:: Recovery before the clock at the pin, largest value of the view's table [#rc]_
    :header-rows: 1
@@ -256,6 +269,9 @@ were not compared. The scan ports carry the same arcs in both modes.
      - 3.961
      - 2.508
      - 1.641
+
+``make views-check`` prints this table from the timing views (``views: recovery`` lines), and the
+comparison of the two modes away from the reset pins on the line that follows them.
 
 A top therefore times scan shift, and the release of the resets in test, with the ``shift`` views.
 
@@ -319,11 +335,15 @@ fit in what the block leaves of that bound:
      - 5.182
      - 6.090
 
+Each timing view stage of ``make views`` prints its row of this table
+(``views: MODE CORNER: PIN to the flip-flops it clears``), which stays in the stage's log,
+``build/otranto/logs/9_views_MODE_CORNER.log``.
+
 The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
 Note that a top that applies the same bound through a view reads more slack than this table gives,
-4.690 ns for ``rst_n`` in ``shift`` at the slow corner. The recovery arc of a view already has the
-clock insertion taken off, and ignoring clock latency at the top drops it a second time, so the
-table is the figure to use.
+4.690 ns for ``rst_n`` in ``shift`` at the slow corner (``make views-top``). The recovery arc of a
+view already has the clock insertion taken off, and ignoring clock latency at the top drops it a
+second time, so the table is the figure to use.
 
 Scan
 ====
@@ -346,9 +366,14 @@ through another buffer.
      - ``ring_clk``
      - 312
 
+The placement stage writes the chains to ``build/otranto/reports/scan_chains.rpt``, one line a chain
+with its clock and length.
+
 In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns. In operation both are
 low. ``scan_en`` drives a tree of 2,080 buffers to the 14,547 scan enables and the clock gates' test
-enables, and neither pin is timed in any view.
+enables, and neither pin is timed in any view. The tree is reported on the ``scan:`` lines of the
+placement stage's log (``build/otranto/logs/4_place.log``), and ``make scan`` prints the number of
+scan flip-flops.
 
 Exceptions left out of the views
 ================================
@@ -409,12 +434,16 @@ from the die origin, every fourth track from the first, at y = 1.68 k um.
    * - opening in the abstract
      - 0.68 um, and 1.04 um at the first and last track
 
-The routed block, from which the GDS is streamed, has no shape on any reserved track (compliance
-check of run 13, 0 of 69,690 Metal5 shapes). With a 0.2 um Metal5 wire on each of the 1,017 tracks
-across the core, the router's design rule check of the routed block finds no marker (reserved-track
-probe of run 13). The probe's wires end at the core, and in the 10.08 um margins east and west of it only
-the compliance check covers the tracks. The seven tracks of each die margin, south and north of the
-core, are not reserved and stay obstructed.
+The layer, pitch, offset and width are those of the rules stage's report
+(``build/rules/rules.rpt``). ``make views-check`` prints the number of reserved tracks over the core
+and their span, and the abstract stage of ``make views`` prints the openings.
+
+The routed block, from which the GDS is streamed, has no shape on any reserved track (0 of 69,690
+Metal5 shapes, ``make compliance``). With a 0.2 um Metal5 wire on each of the 1,017 tracks across
+the core, the router's design rule check of the routed block finds no marker
+(``make reserved-probe``). The probe's wires end at the core, and in the 10.08 um margins east and
+west of it only the compliance check covers the tracks. The seven tracks of each die margin, south
+and north of the core, are not reserved and stay obstructed.
 
 The chip may route one minimum-width Metal5 wire on each reserved track, centred on it, from edge to
 edge of the block. The wire must not be wider, leave the track or change layer inside the block's
@@ -432,7 +461,8 @@ Supplies
 
 ``VDD`` and ``VSS`` are 34 vertical TopMetal1 straps each, 2.2 um wide, from y = 11.12 to
 1,720.12 um. A ``VSS`` strap starts at x = 22.58 um and a ``VDD`` strap at x = 60.38 um, and each
-repeats every 75.6 um. Below them the block has its own grid of Metal5 straps and Metal1 rails.
+repeats every 75.6 um (``views: supply`` lines of ``make views-check``). Below them the block has
+its own grid of Metal5 straps and Metal1 rails.
 
 The chip's grid reaches the straps from TopMetal2. Its horizontal TopMetal2 straps cross the block,
 which has nothing on that layer, and TopVia2 arrays join them to each ``VDD`` and ``VSS`` strap where
@@ -440,9 +470,10 @@ they cross. In the chip's grid script this is a macro grid over the block with o
 TopMetal2 to TopMetal1.
 
 The block's static drop is 0.28% of the supply (3.4 mV) at 83.9 mW in the workload, fed at all 34
-straps of each net (sign-off, run 15). The limit of 3% holds from the chip's supply to the
-block's cells, and the chip's drop to the straps adds to the block's, so the chip may drop at most
-2.72% up to the straps.
+straps of each net. These are the figures ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of the
+sign-off report (``build/signoff/otranto/report.json``) of run 15. The limit of 3% holds from the
+chip's supply to the block's cells, and the chip's drop to the straps adds to the block's, so the
+chip may drop at most 2.72% up to the straps.
 
 Reading the views in a top
 ==========================
@@ -477,6 +508,8 @@ which a top cannot see through a view. The budgets then count from the clock edg
      - 2.043
      - 1.383
 
+``make views-top`` prints these paths for each mode and corner (``top:`` lines).
+
 The two negative slacks come from the missing clock latency. Inputs must hold for up to 2.04 ns
 after the clock at the block's pin, and the outputs change up to 4.05 ns after it at the slow corner.
 Both close once the
@@ -494,7 +527,9 @@ rules for this extractor, and the kit's rules for those corners are left unused 
 In the views the corners therefore change the cells' delays and not the wires', and the figures
 marked [#rc]_ would move with a minimum or maximum RC. The sign-off command extracts each corner
 itself from the same rules and takes its maximum and minimum RC as that model's capacitance times
-1.12 and 0.88, so the block's own sign-off timing covers that spread and the views do not.
+1.12 and 0.88, so the block's own sign-off timing covers that spread and the views do not. The
+wire capacitance at each corner is among the figures of the sign-off report
+(``wire_capacitance_*``).
 
 Checks
 ======
@@ -512,7 +547,8 @@ Checks
 * The bare top links every pin of the abstract and of the timing view, and has a path from a west
   input and to an east output, in each mode at each corner.
 
-It then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
+``make views-check`` runs the first three and ``make views-top`` the last. ``make views-probes``
+then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
 with Metal5 obstructed over the whole die, has all 1,017 tracks blocked and gives 1,017 markers. The
 bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin).
 
