@@ -93,8 +93,11 @@ CORNERS := slow typ fast
 TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
-TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF)
+# the technology LEF as the flow settings name it, from the rules stage's report
+TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
+RECOVERY_ARCS := rst_n:clk ring_rst_n:ring_clk
+CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
+	--recovery $(RECOVERY_ARCS)
 # the router's design rule check of a wire on every reserved track over the abstract
 ABSTRACT_PROBE = $(FLOW_ENV) $(PNR) flow/abstract_probe.tcl
 
@@ -114,7 +117,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
 .PHONY: views-check views-top views-probes
 views: views-check views-top views-probes
 
-views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl
+views-check: $(VIEW_FILES) flow/check_views.py flow/abstract_probe.tcl flow/reserved_wires.tcl
 	$(CHECK_VIEWS)
 	@mkdir -p $(LOGS)
 	$(ABSTRACT_PROBE) > $(LOGS)/abstract_probe.log 2>&1; status=$$?; \
@@ -140,7 +143,7 @@ views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
 # die, and the bare top with one pin taken out of the abstract (BAD_PIN)
 BAD_PIN ?= rec_valid
 views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py \
-		flow/abstract_probe.tcl flow/top_read.tcl
+		flow/abstract_probe.tcl flow/reserved_wires.tcl flow/top_read.tcl
 	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
 		status=$$?; cat $(VIEWS_CHECK)/whole_layers.txt; \
 		test $$status -eq 1 && grep -q "^views: FAIL .* reserved Metal5 tracks are blocked" $(VIEWS_CHECK)/whole_layers.txt \
@@ -183,7 +186,7 @@ compliance: $(OUT)/8_final.odb flow/compliance.tcl
 		grep -h "^compliance:" $(LOGS)/compliance.log || tail -25 $(LOGS)/compliance.log; exit $$status
 
 # a minimum-width Metal5 wire on every reserved track of the routed block, checked for design rules
-reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl
+reserved-probe: $(OUT)/8_final.odb flow/reserved_probe.tcl flow/reserved_wires.tcl
 	$(FLOW_ENV) $(PNR) flow/reserved_probe.tcl > $(LOGS)/reserved_probe.log 2>&1; status=$$?; \
 		grep -h "^probe:" $(LOGS)/reserved_probe.log || tail -25 $(LOGS)/reserved_probe.log; exit $$status
 
