@@ -150,13 +150,11 @@ a second reading of the plan, made after the design had started.
 Results of the flow runs
 ========================
 
-The rows covered by the flow have these results on run 06 (see Runs), the routed block at commit
-``f389c62``. The testbench rows are covered by the sign-off bench check, in which every run passes.
-Run 15 (commit ``b2014ea``) repeated them on the layout of run 13 with these changes: 0 of 69,690
-Metal5 shapes on reserved tracks, 541 clock nets above the leaves, branch taps at 1.286 to
-1.384 ns, insertion 2.960 ns and skew 0.244 ns at the slow corner and 1.324 ns and 0.120 ns at the
-fast corner, regions between 61.1% and 63.6% placed, and no overflow at global route. The probe
-with the wires one track over was not repeated.
+The rows covered by the flow were last run in run 15 (commit ``b2014ea``, see Runs) on the layout
+of run 13, and every check named below passed there. The figures are given once, in the README's
+targets table and the run 15 record, or in the flow report named in the row. The testbench rows are
+covered by the sign-off bench check, in which every run passes. The reserved-track probe with the
+wires one track over ran only in run 06.
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +165,21 @@ with the wires one track over was not repeated.
      - Result
    * - DR-1
      - power grid stage; compliance check and reserved-track probe on the routed block
-     - check_power_grid passes on VDD and VSS; 0 of 68,677 Metal5 shapes on reserved tracks; a
-       0.2 um Metal5 wire on each of the 1,017 reserved tracks gives no design rule marker in the
-       router's checker, against 13,641 markers with the wires one track over
+     - check_power_grid passes on VDD and VSS; no Metal5 shape on a reserved track; a 0.2 um
+       Metal5 wire on each of the 1,017 reserved tracks gives no design rule marker in the router's
+       checker, against 13,641 markers with the wires one track over (run 06)
    * - DR-2
      - compliance check on the routed block
-     - 527 clock nets above the leaves against 2,401 tree buffers and gates at the tree stage, and
-       no clock wire below Metal4 outside pin access on any of them
+     - no clock wire below Metal4 outside pin access on any clock net above the leaves
+       (``compliance.rpt``)
    * - DR-3
      - branch-tap latency report, clock insertion and skew check, sign-off slack and clocks checks
-     - branch taps at 1.150 to 1.251 ns (placement wires); insertion 2.732 ns and skew 0.245 ns
-       at the slow corner with extracted wires, 1.215 ns and 0.113 ns at the fast corner; the
-       sign-off slack and clocks results are in run 06
+     - branch taps as in the floorplan's clock tree table; insertion and skew within the limits at
+       every corner with extracted wires (the README's targets table for the slow corner, the
+       integration notes' clock table for all three); the slack and clocks checks pass
    * - DR-4
      - placement run with utilization per region, global route
-     - regions between 60.8% and 62.9% placed, overflow 4 tracks at global route, which the detailed
-       router cleared with no violation
+     - every region between 61% and 64% placed (``place_regions.rpt``), no overflow at global route
    * - DR-5
      - floorplan fit check at 8 and 10 lanes
      - the check fails at both (7.269 and 8.734 mm2 against 7 mm2)

@@ -469,11 +469,11 @@ which has nothing on that layer, and TopVia2 arrays join them to each ``VDD`` an
 they cross. In the chip's grid script this is a macro grid over the block with only a connection from
 TopMetal2 to TopMetal1.
 
-The block's static drop is 0.28% of the supply (3.4 mV) at 83.9 mW in the workload, fed at all 34
-straps of each net. These are the figures ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of the
-sign-off report (``build/signoff/otranto/report.json``) of run 15. The limit of 3% holds from the
-chip's supply to the block's cells, and the chip's drop to the straps adds to the block's, so the
-chip may drop at most 2.72% up to the straps.
+The block's static drop and its power in the workload, fed at all 34 straps of each net, are given
+in the README's targets table. They are the figures ``ir_drop_pct``, ``ir_drop_mv`` and
+``power_mw`` of the sign-off report (``build/signoff/otranto/report.json``). The limit of 3% holds
+from the chip's supply to the block's cells, and the chip's drop to the straps adds to the block's,
+so the chip may drop up to the straps no more than 3% less the block's figure.
 
 Reading the views in a top
 ==========================
@@ -512,9 +512,8 @@ which a top cannot see through a view. The budgets then count from the clock edg
 
 The two negative slacks come from the missing clock latency. Inputs must hold for up to 2.04 ns
 after the clock at the block's pin, and the outputs change up to 4.05 ns after it at the slow corner.
-Both close once the
-chip's tree delivers the block's clock early by about the mean arrival, as under Clocks, because
-the budgets then count from the same edge as inside the block.
+Both close once the chip's tree delivers the block's clock early by about the mean arrival, as under
+Clocks, because the budgets then count from the same edge as inside the block.
 
 Parasitics
 ==========
