@@ -219,6 +219,48 @@ antenna-probe: flow/antenna_strict.py flow/antenna_probe_gds.py
 		|| { echo "antenna-probe: FAIL, the check did not find the Metal2 plate (exit $$status)"; exit 1; }
 	@echo "antenna-probe: PASS, the small plate passed and the large one failed on Metal2"
 
+# the proof of bit sync's end flag on one lane (formal/), run on a copy of the lane's RTL with the
+# properties included at the end of lane.sv; the reader takes no concurrent assertion, so the two in
+# lane.sv and lane_cic.sv are taken out of the copy and stated again beside the properties
+PROOF_OUT     := $(BUILD)/proof
+PROOF_SRC     := $(PROOF_OUT)/src
+PROOF_RTL     ?= rtl
+PROOF_TIMEOUT ?= 900
+PROOF_COPIES  := clock_gate sincos_table lane_rotator lane_mixer sram_512x32 lane_loop lane_control lane_sync
+PROOF_SBY      = cd $(PROOF_SRC) && timeout $(PROOF_TIMEOUT) sby -f -j 2 -d $(abspath $(PROOF_OUT))/$(1) done_flag.sby $(1) \
+	> $(abspath $(PROOF_OUT))/$(1).log 2>&1
+.PHONY: proof proof-sources
+
+proof-sources: formal/done_flag.sby formal/lane_proof.v formal/lane_properties.svh tests/models/sg13g2_slgcp_1.v
+	rm -rf $(PROOF_OUT)
+	mkdir -p $(PROOF_SRC)
+	cp $(foreach name,$(PROOF_COPIES),$(PROOF_RTL)/$(name).sv) $^ $(PROOF_SRC)
+	perl -0777 -p \
+		-e 's/^ *assert property \(.*? strobe \|-> sync_quiet\)\n *else .*?;\n//ms' \
+		-e '    or die "proof: no strobe assertion in $(PROOF_RTL)/lane.sv\n";' \
+		-e 's/^endmodule\s*\z/`include "lane_properties.svh"\n\nendmodule\n/m' \
+		-e '    or die "proof: no endmodule at the end of $(PROOF_RTL)/lane.sv\n";' \
+		$(PROOF_RTL)/lane.sv > $(PROOF_SRC)/lane.sv
+	perl -0777 -p \
+		-e 's/^ *assert property \(.*? in_valid \|-> .*?\)\n *else .*?;\n//ms' \
+		-e '    or die "proof: no decimator assertion in $(PROOF_RTL)/lane_cic.sv\n";' \
+		$(PROOF_RTL)/lane_cic.sv > $(PROOF_SRC)/lane_cic.sv
+
+# the proof must pass, and must not pass with strobes 15 cycles apart; a crash, a time-out or a
+# result that cannot be read fails
+PROOF_FAILED_AT = sed -n 's/.*summary: *failed assertion .* at \([^ ]*\).*/\1/p' $(PROOF_OUT)/$(1).log | head -1
+
+proof: proof-sources
+	$(call PROOF_SBY,prove); status=$$?; grep -h "summary: \|DONE" $(PROOF_OUT)/prove.log | tail -8; \
+		test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(PROOF_OUT)/prove.log \
+		|| { echo "proof: FAIL, the end-flag proof did not pass (exit $$status)"; exit 1; }
+	@echo "proof: PASS, c_valid and done in bit sync are never both high outside a clear"
+	$(call PROOF_SBY,spacing15); status=$$?; grep -h "summary: \|DONE" $(PROOF_OUT)/spacing15.log | tail -8; \
+		{ test $$status -eq 2 || test $$status -eq 4; } && grep -q "DONE (\(FAIL\|UNKNOWN\), rc=$$status)" $(PROOF_OUT)/spacing15.log \
+		&& grep -q "summary: *failed assertion" $(PROOF_OUT)/spacing15.log \
+		|| { echo "proof: FAIL, the proof with strobes 15 cycles apart gave no failed assertion (exit $$status)"; exit 1; }
+	@echo "proof: PASS, with strobes 15 cycles apart the proof failed at $$($(call PROOF_FAILED_AT,spacing15))"
+
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
 .PHONY: signoff
