@@ -274,7 +274,8 @@ signoff: own-checks views antenna-probe
 
 # continuous integration: model tests, the testbench alone and one run at a time so that its run
 # time is measured on a quiet machine, coverage and mutants beside the flow to the routed GDS, the
-# floorplan and scan targets on the placed design, the own checks and early sign-off on the placed DEF
+# floorplan and scan targets on the placed design, the own checks, the end-flag proof and early sign-off
+# on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -290,4 +291,5 @@ ci:
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	$(MAKE) own-checks
 	$(MAKE) antenna-probe
+	$(MAKE) proof
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
