@@ -68,3 +68,23 @@ clock-tree: scripts/clock_tree.tcl flow/settings.tcl
 		$(CLOCK_ENV) CORNER=$$corner $(PNR) scripts/clock_tree.tcl > $(CHECK_OUT)/clock/$$corner.log 2>&1 || status=1; \
 		grep -h "^clock:" $(CHECK_OUT)/clock/$$corner.log || { tail -20 $(CHECK_OUT)/clock/$$corner.log; status=1; }; \
 	done; exit $$status
+
+# the end-flag proof's two input assumptions on every lane, through every case of the testbench
+BENCH_CASES := $(shell python3 -c "import json;print(' '.join(a.split('=',1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+INPUT_OUT := $(BUILD)/lane_inputs
+INPUT_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 4 --build-threads 4 --cache $(INPUT_OUT)/cache \
+	--top otranto_tb -Itb tb/otranto_tb.sv $(SYNTH_RTL) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) formal/lane_input_check.sv
+
+.PHONY: lane-inputs
+lane-inputs: formal/lane_input_check.sv tb/otranto_tb.sv $(SYNTH_RTL)
+	@test -n "$(BENCH_CASES)" || { echo "lane-inputs: FAIL, no testbench cases in design.json"; exit 1; }
+	@mkdir -p $(INPUT_OUT)
+	@status=0; for name in $(BENCH_CASES); do \
+		log=$(INPUT_OUT)/$$name.log; \
+		$(INPUT_SIM) +case=$$name > $$log 2>&1; run=$$?; \
+		grep -h "^lane-input:" $$log | sed "s/^/$$name: /"; grep -m 3 "ERROR" $$log; \
+		test $$run -eq 0 && grep -q "^BENCH PASS" $$log && test $$(grep -c "^lane-input:" $$log) -eq $(LANES) \
+			|| { echo "lane-inputs: FAIL, case $$name (exit $$run)"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "lane-inputs: PASS, in every case each lane's strobes were 16 or more cycles apart and each decimation strobe followed 63 without one"; \
+	exit $$status
