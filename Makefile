@@ -227,8 +227,8 @@ PROOF_SRC     := $(PROOF_OUT)/src
 PROOF_RTL     ?= rtl
 PROOF_TIMEOUT ?= 900
 PROOF_COPIES  := clock_gate sincos_table lane_rotator lane_mixer sram_512x32 lane_loop lane_control lane_sync
-PROOF_SBY      = cd $(PROOF_SRC) && timeout $(PROOF_TIMEOUT) sby -f -j 2 -d $(abspath $(PROOF_OUT))/$(1) done_flag.sby $(1) \
-	> $(abspath $(PROOF_OUT))/$(1).log 2>&1
+PROOF_SBY      = (cd $(PROOF_SRC) && timeout $(PROOF_TIMEOUT) sby -f -j 2 -d $(abspath $(PROOF_OUT))/$(1) done_flag.sby $(1)) \
+	> $(PROOF_OUT)/$(1).log 2>&1
 .PHONY: proof proof-sources
 
 proof-sources: formal/done_flag.sby formal/lane_proof.v formal/lane_properties.svh tests/models/sg13g2_slgcp_1.v
