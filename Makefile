@@ -262,7 +262,7 @@ proof: proof-sources
 		{ test $$status -eq 2 || test $$status -eq 4; } && grep -q "DONE (\(FAIL\|UNKNOWN\), rc=$$status)" $(PROOF_OUT)/spacing15.log \
 		&& grep -q "summary: *failed assertion" $(PROOF_OUT)/spacing15.log \
 		|| { echo "proof: FAIL, the proof with strobes 15 cycles apart gave no failed assertion (exit $$status)"; exit 1; }
-	@echo "proof: PASS, with strobes 15 cycles apart the proof failed at $$($(call PROOF_FAILED_AT,spacing15))"
+	@echo "proof: PASS, with strobes 15 cycles apart the proof does not close (induction fails at $$($(call PROOF_FAILED_AT,spacing15)))"
 
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
@@ -277,8 +277,8 @@ signoff: own-checks views antenna-probe
 
 # continuous integration: model tests, the testbench alone and one run at a time so that its run
 # time is measured on a quiet machine, coverage and mutants beside the flow to the routed GDS, the
-# floorplan and scan targets on the placed design, the own checks, the end-flag proof and early sign-off
-# on the placed DEF
+# floorplan and scan targets on the placed design, the own checks, the end-flag proof with its two
+# input properties checked through the testbench's cases, and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -295,4 +295,5 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) antenna-probe
 	$(MAKE) proof
+	$(MAKE) lane-inputs
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
