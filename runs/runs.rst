@@ -170,3 +170,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - 0
      - 0
      - 2.12
+   * - :doc:`16 <16_end_flag_proof>`
+     - eddbe9f
+     - 4
+     - end-flag proof and its input check, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
