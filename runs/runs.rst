@@ -180,3 +180,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - not run
      - not run
      - not run
+   * - :doc:`17 <17_extra_drc_rules>`
+     - 8023d0d
+     - 4
+     - the kit's extra DRC rules on release 1.0's GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
