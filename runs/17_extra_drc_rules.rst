@@ -15,9 +15,10 @@ Run
 ``signoff run signoff/otranto_extra.toml -D out=DIR --only drc -j 2 --out OUT`` ran on copies of
 the release's ``final.gds`` and ``final.def``. At two cores the command runs the extra deck as one
 job on one core, beside the main deck. The check took 18,902 s (5.3 hours), against 2,646 s for the
-drc check without the extra rules at ``-j 8`` in run 15. A second run at ``-j 4``, where the command splits the extra deck into
-six jobs, was started later and stopped once the first had passed; its finished jobs (the latch-up
-rules and the metal, via, slot and fill rules) had found no marker either.
+drc check without the extra rules at ``-j 8`` in run 15. A second run at ``-j 4``, where the
+command splits the extra deck into six jobs, was started later and stopped once the first had
+passed; its finished jobs (the latch-up rules and the metal, via, slot and fill rules) had found no
+marker either.
 
 ::
 
