@@ -88,3 +88,6 @@ lane-inputs: formal/lane_input_check.sv tb/otranto_tb.sv $(SYNTH_RTL)
 	done; \
 	test $$status -eq 0 && echo "lane-inputs: PASS, in every case each lane's strobes were 16 or more cycles apart and each decimation strobe followed 63 without one"; \
 	exit $$status
+
+# the lane mixer's unit test against the reference mixer; it is short, so one thread does
+MIXER_SIM = $(SIM) sim --threads 1 --build-threads 2 --top mixer_tb
