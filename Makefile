@@ -264,6 +264,19 @@ proof: proof-sources
 		|| { echo "proof: FAIL, the proof with strobes 15 cycles apart gave no failed assertion (exit $$status)"; exit 1; }
 	@echo "proof: PASS, with strobes 15 cycles apart the proof does not close (induction fails at $$($(call PROOF_FAILED_AT,spacing15)))"
 
+# the lane mixer against the reference mixer in tests/reference, output by output
+MIXER_OUT   := $(BUILD)/mixer_test
+MIXER_FILES := tests/unit/mixer_tb.sv tests/reference/lane_mixer_reference.sv rtl/lane_mixer.sv \
+	rtl/lane_rotator.sv rtl/sincos_table.sv
+MIXER_SEED  ?= 1
+.PHONY: mixer-test
+mixer-test: $(MIXER_FILES)
+	@mkdir -p $(MIXER_OUT)
+	$(MIXER_SIM) +seed=$(MIXER_SEED) $(MIXER_FILES) > $(MIXER_OUT)/mixer_test.log 2>&1; status=$$?; \
+		grep -h "^mixer-test:" $(MIXER_OUT)/mixer_test.log; \
+		test $$status -eq 0 && grep -q "^mixer-test: PASS" $(MIXER_OUT)/mixer_test.log \
+		|| { tail -12 $(MIXER_OUT)/mixer_test.log; echo "mixer-test: FAIL (exit $$status)"; exit 1; }
+
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
 .PHONY: signoff
@@ -275,14 +288,16 @@ signoff: own-checks views antenna-probe
 		cat $(BUILD)/antenna-strict.log; \
 		test $$signoff -eq 0 && test $$antenna_status -eq 0
 
-# continuous integration: model tests, the testbench alone and one run at a time so that its run
-# time is measured on a quiet machine, coverage and mutants beside the flow to the routed GDS, the
-# floorplan and scan targets on the placed design, the own checks, the end-flag proof with its two
-# input properties checked through the testbench's cases, and early sign-off on the placed DEF
+# continuous integration: model tests and the mixer's unit test, the testbench alone and one run at
+# a time so that its run time is measured on a quiet machine, coverage and mutants beside the flow
+# to the routed GDS, the floorplan and scan targets on the placed design, the own checks, the
+# end-flag proof with its two input properties checked through the testbench's cases, and early
+# sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
 	python3 -m pytest model -q -p no:cacheprovider
+	$(MAKE) mixer-test
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
