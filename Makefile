@@ -43,6 +43,15 @@ final: $(OUT)/8_final.odb
 gds: $(OUT)/final.gds $(REPORTS)/route.png
 image: $(REPORTS)/place.png $(REPORTS)/route.png
 
+# cells, flip-flops and area of each unit in the synthesized netlist, by instance name
+.PHONY: unit-report
+unit-report: $(REPORTS)/synth_units.rpt
+
+$(REPORTS)/synth_units.rpt: flow/unit_report.tcl flow/units.tcl $(OUT)/synth/$(DESIGN).v
+	@mkdir -p $(REPORTS)
+	tclsh flow/unit_report.tcl $(OUT)/synth/$(DESIGN).v $(SLOW_LIBS) > $@
+	@cat $@
+
 $(RULES)/padding.tcl: flow/rules.tcl $(COMMON_TCL)
 	$(call stage,flow/rules.tcl,0_rules,rules)
 
