@@ -190,3 +190,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - not run
      - 0
      - not run
+   * - :doc:`18 <18_mixer_two_multipliers>`
+     - 8b673d8
+     - 4
+     - synthesis, mixer unit test, testbench and end-flag proof, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
