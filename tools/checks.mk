@@ -91,3 +91,7 @@ lane-inputs: formal/lane_input_check.sv tb/otranto_tb.sv $(SYNTH_RTL)
 
 # the lane mixer's unit test against the reference mixer; it is short, so one thread does
 MIXER_SIM = $(SIM) sim --threads 1 --build-threads 2 --top mixer_tb
+
+# the lane turnaround test on one lane with the kit's buffer model; a million cycles on one thread
+# take about a second
+TURNAROUND_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 1 --build-threads 2 --top lane_turnaround_tb
