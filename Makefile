@@ -286,6 +286,38 @@ mixer-test: $(MIXER_FILES)
 		test $$status -eq 0 && grep -q "^mixer-test: PASS" $(MIXER_OUT)/mixer_test.log \
 		|| { tail -12 $(MIXER_OUT)/mixer_test.log; echo "mixer-test: FAIL (exit $$status)"; exit 1; }
 
+# one lane at the 16-cycle spacing, freed by a time-out and assigned again on the second strobe
+# after it, with the design's mixer and then with the reference mixer in a copy of the lane; both
+# must pass and give the same snapshots, assignment and decimated samples
+TURNAROUND_OUT   := $(BUILD)/lane_turnaround
+TURNAROUND_RTL   ?= rtl
+TURNAROUND_TB    := tests/unit/lane_turnaround_tb.sv
+TURNAROUND_FILES := $(addprefix $(TURNAROUND_RTL)/,lane_control.sv lane_mixer.sv lane_cic.sv lane_loop.sv \
+	lane_sync.sv lane_rotator.sv sincos_table.sv clock_gate.sv sram_512x32.sv) \
+	tests/reference/lane_mixer_reference.sv tests/models/sg13g2_slgcp_1.v
+.PHONY: lane-turnaround
+lane-turnaround: $(TURNAROUND_TB) $(TURNAROUND_RTL)/lane.sv $(TURNAROUND_FILES)
+	@mkdir -p $(TURNAROUND_OUT)
+	perl -0777 -p -e 's/^(\s*)lane_mixer(\s+u_mixer\b)/$$1lane_mixer_reference$$2/m' \
+		-e '    or die "lane-turnaround: FAIL, no lane_mixer u_mixer in $(TURNAROUND_RTL)/lane.sv\n";' \
+		$(TURNAROUND_RTL)/lane.sv > $(TURNAROUND_OUT)/lane_reference_mixer.sv
+	@status=0; for run in design:$(TURNAROUND_RTL)/lane.sv reference:$(TURNAROUND_OUT)/lane_reference_mixer.sv; do \
+		mixer=$${run%%:*}; log=$(TURNAROUND_OUT)/$$mixer.log; \
+		$(TURNAROUND_SIM) +mixer=$$mixer $(TURNAROUND_TB) $${run#*:} $(TURNAROUND_FILES) $(SRAM_MODELS) \
+			> $$log 2>&1; run_status=$$?; \
+		grep -h "^lane-turnaround: \(PASS\|FAIL\|error\)" $$log; \
+		grep -h "^lane-turnaround: result" $$log > $(TURNAROUND_OUT)/$$mixer.result; \
+		test $$run_status -eq 0 && grep -q "^lane-turnaround: PASS" $$log \
+			|| { grep -v "^lane-turnaround:" $$log | head -4; \
+				echo "lane-turnaround: FAIL, $$mixer mixer (exit $$run_status)"; status=1; }; \
+	done; \
+	test $$status -eq 0 || exit 1; \
+	cat $(TURNAROUND_OUT)/design.result; \
+	test -s $(TURNAROUND_OUT)/design.result && cmp -s $(TURNAROUND_OUT)/design.result $(TURNAROUND_OUT)/reference.result \
+		|| { sed 's/^/reference: /' $(TURNAROUND_OUT)/reference.result; \
+			echo "lane-turnaround: FAIL, the two mixers give different results"; exit 1; }
+	@echo "lane-turnaround: PASS, with either mixer the lane is free at the snapshot on the strobe after its time-out and takes the assignment on the next one"
+
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
 .PHONY: signoff
