@@ -329,16 +329,17 @@ signoff: own-checks views antenna-probe
 		cat $(BUILD)/antenna-strict.log; \
 		test $$signoff -eq 0 && test $$antenna_status -eq 0
 
-# continuous integration: model tests and the mixer's unit test, the testbench alone and one run at
-# a time so that its run time is measured on a quiet machine, coverage and mutants beside the flow
-# to the routed GDS, the floorplan and scan targets on the placed design, the own checks, the
-# end-flag proof with its two input properties checked through the testbench's cases, and early
-# sign-off on the placed DEF
+# continuous integration: model tests, the mixer's unit test and the lane turnaround test with each
+# mixer, the testbench alone and one run at a time so that its run time is measured on a quiet
+# machine, coverage and mutants beside the flow to the routed GDS, the floorplan and scan targets on
+# the placed design, the own checks, the end-flag proof with its two input properties checked
+# through the testbench's cases, and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
 	python3 -m pytest model -q -p no:cacheprovider
 	$(MAKE) mixer-test
+	$(MAKE) lane-turnaround
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
