@@ -147,6 +147,56 @@ a second reading of the plan, made after the design had started.
        until it leaves the candidate list.
      - Testbench run ``collide``.
 
+Lane area recovery
+==================
+
+The change of the lane's mixer to two multipliers was reviewed in the same way, against the
+requirements, the plan of the change and the lane's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Four products on one multiplier in the two-stage split put the mixer's output at T+7 and bit
+       sync's end event at T+17 after a strobe at T. The lane's check that bit sync is quiet at each
+       strobe then fails at the 16-cycle spacing, and a burst that ends on the sample before a
+       detector snapshot is still seen as busy, so a new carrier waits a search at 16 cycles and is
+       assigned at once at 622.
+     - high
+     - The strobe-to-end-event latency stays at most 15 cycles. The sine and cosine of the next
+       sample are read in the idle cycles and the product runs on two multipliers over two cycles,
+       so the output stays at T+4 and the end event at T+14.
+     - Mixer unit test (each output within T+5 of its strobe), the lane's assertion in every
+       testbench run, and the lane turnaround test at the 16-cycle spacing.
+   * - DR-15
+     - The locked die-area goal pins the earlier outline within 1,000 um2, so a smaller die fails it,
+       and a goal pinned to the smaller die fails the earlier release.
+     - high
+     - The goal allows any die up to the earlier outline until the RTL freeze, and is pinned to the
+       new outline after it. The earlier release stays buildable from its commit.
+     - The sign-off command's goals check on each release's run.
+   * - DR-16
+     - The shorter clock trunk is worth about 0.05 ns of insertion delay. Most of the earlier rise
+       from 2.732 to 2.960 ns came from balancing the local trees in 0.1 ns steps, so a 2.7 ns
+       target would be missed.
+     - medium
+     - The limit stays 3.0 ns, and 2.8 ns at the slow corner is an aim, sought in the local trees.
+     - The clock insertion check at each corner, with the before-and-after table in the run record.
+   * - DR-17
+     - The earlier RTL gave +0.181 to +0.215 ns of setup slack over four layouts, so a target of
+       +0.2 ns has no margin, and a single-stage 16 x 16 product behind an operand select would be
+       deeper than the worst path.
+     - low
+     - The requirement stays slack of at least 0 with 235 ps of uncertainty. Keeping the earlier
+       slack is an aim, and the product keeps the two-stage split.
+     - The sign-off command's slack check, with the worst paths in the run record.
+
 Results of the flow runs
 ========================
 
