@@ -120,8 +120,14 @@ foreach name {VDD VSS} {
     }
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach strap $straps {
+  set strap_index 0
+  foreach strap [lsort -integer -index 0 $straps] {
     lassign $strap center strap_low strap_high
+    set skipped [expr {($strap_index + ($name eq "VSS")) % $rail_stack_every != 0}]
+    incr strap_index
+    if {$skipped} {
+      continue
+    }
     set x [expr {round(double($center) / $grid_x) * $grid_x}]
     foreach rail $rails {
       lassign $rail rail_low rail_high y

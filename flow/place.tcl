@@ -57,7 +57,8 @@ foreach {group region} $fences {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_placement -density $place_density -skip_initial_place -routability_driven
+global_placement -density $place_density -skip_initial_place -routability_driven \
+  -routability_target_rc_metric $routability_target -routability_inflation_ratio_coef $routability_inflation
 set global_seconds [expr {[clock seconds] - $start}]
 
 # scan chains and the scan_en tree, by location

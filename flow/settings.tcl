@@ -125,7 +125,7 @@ set column_inset $halo
 set chan_column_gap 120.0
 
 # the band is filled less than the regions, because the lane bus and the records cross it
-set band_utilization 0.55
+set band_utilization [env_or BAND_UTILIZATION 0.55]
 
 # power grid
 set rail_width 0.44
@@ -135,8 +135,17 @@ set strap_width_tm1 2.2
 set strap_pitch_tm1 75.6
 set strap_offset_tm1 13.6
 
+# each net's rails climb to every other one of its TopMetal1 straps, so that only one strap column
+# in two takes the stacks' tracks from the horizontal layers
+set rail_stack_every 2
+
 # placement
 set place_density 0.70
+
+# the routability pass swells cells until the busiest gcells are estimated at 85% of their tracks,
+# since at 100% the decoder's part of the band kept one track over capacity beside the straps
+set routability_target 0.85
+set routability_inflation 3
 set func_sdc [env_or FUNC_SDC constraints/otranto_func.sdc]
 set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}]
 
