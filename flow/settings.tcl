@@ -142,9 +142,9 @@ set rail_stack_every 2
 # placement
 set place_density 0.70
 
-# the routability pass swells cells until the busiest gcells are estimated at 85% of their tracks,
+# the routability pass swells cells until the busiest gcells are estimated at 80% of their tracks,
 # since at 100% the decoder's part of the band kept one track over capacity beside the straps
-set routability_target 0.85
+set routability_target 0.80
 set routability_inflation 3
 set func_sdc [env_or FUNC_SDC constraints/otranto_func.sdc]
 set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}]
