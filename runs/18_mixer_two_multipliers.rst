@@ -2,7 +2,7 @@
 Run 18: the lane mixer on two multipliers
 ==========================================
 
-Commit ``8b673d8``, ``LANES = 4``. A lane's mixer takes one sample at most every 16 cycles, yet it
+Commit ``5715607``, ``LANES = 4``. A lane's mixer takes one sample at most every 16 cycles, yet it
 had four 16 x 16 products and a table read in the path of each sample. The complex product now runs
 on two multipliers over two cycles, and the table is read ahead, while the mixer waits. Operands,
 sums and rounding are unchanged, and so are the mixer's ports and its latency. The block was

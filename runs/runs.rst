@@ -191,7 +191,7 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - 0
      - not run
    * - :doc:`18 <18_mixer_two_multipliers>`
-     - 8b673d8
+     - 5715607
      - 4
      - synthesis, mixer unit test, testbench and end-flag proof, no layout
      - not run
