@@ -152,5 +152,8 @@ set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.25 Metal4 0
 # routing
 set route_overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 0]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set eco_setup_margin 0.05
+# the routed repair aims at the 0.2 ns of setup slack that release 1.0 kept at sign-off: at 0.05 the
+# 1.1 layout ended at +0.070 ns, on a carrier loop rotator path that the extracted wires had taken
+# to -0.004 ns
+set eco_setup_margin 0.2
 set eco_hold_margin 0.1
