@@ -173,6 +173,12 @@ $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
 		|| { tail -25 $(LOGS)/route_image.log; exit 1; }
 
+# the README's picture of the routed block, committed
+.PHONY: doc-image
+doc-image: flow/image.tcl $(OUT)/8_final.odb
+	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE_WIDTH=900 IMAGE=doc/images/$(DESIGN)_route.png \
+		$(IMAGE_TOOL) flow/image.tcl > $(LOGS)/doc_image.log 2>&1 || { tail -25 $(LOGS)/doc_image.log; exit 1; }
+
 # the router's congestion map of the global route; the heat map needs a window, kept offscreen
 CONGESTION_TOOL ?= openroad -gui -no_init
 $(REPORTS)/congestion.png: flow/congestion_image.tcl $(OUT)/6_grt.odb
@@ -317,6 +323,21 @@ lane-turnaround: $(TURNAROUND_TB) $(TURNAROUND_RTL)/lane.sv $(TURNAROUND_FILES)
 		|| { sed 's/^/reference: /' $(TURNAROUND_OUT)/reference.result; \
 			echo "lane-turnaround: FAIL, the two mixers give different results"; exit 1; }
 	@echo "lane-turnaround: PASS, with either mixer the lane is free at the snapshot on the strobe after its time-out and takes the assignment on the next one"
+
+# the band's routing margin: global route again, in a build folder of its own from a copy of the
+# synthesized netlist, with the band filled five points less than the flow's 55%; it fails unless
+# the route leaves no overflow
+BAND_MARGIN_FILL ?= 0.50
+BAND_MARGIN_OUT := $(BUILD)/band_margin
+.PHONY: band-margin
+band-margin: $(OUT)/synth/$(DESIGN).v
+	rm -rf $(BAND_MARGIN_OUT) && mkdir -p $(BAND_MARGIN_OUT)/$(DESIGN)
+	cp -a $(OUT)/synth $(BAND_MARGIN_OUT)/$(DESIGN)/
+	BAND_UTILIZATION=$(BAND_MARGIN_FILL) $(MAKE) grt BUILD=$(BAND_MARGIN_OUT)
+	@grep -h "^band " $(BAND_MARGIN_OUT)/$(DESIGN)/reports/place_regions.rpt
+	@overflow=$$(sed -n 's/^overflow: \([0-9][0-9]*\) tracks$$/\1/p' $(BAND_MARGIN_OUT)/$(DESIGN)/reports/grt.rpt); \
+		if test "$$overflow" = 0; then echo "band-margin: PASS, band fill $(BAND_MARGIN_FILL), overflow 0 tracks"; \
+		else echo "band-margin: FAIL, band fill $(BAND_MARGIN_FILL), overflow $${overflow:-not reported} tracks"; exit 1; fi
 
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
