@@ -386,6 +386,11 @@ cycles of drain, 520 cycles, against the limit of 700. A live sample's processin
 bus strobe to the lane's busy and end update, takes at most 15 cycles, within the 16-cycle spacing
 of accepted samples.
 
+The lane's mixer registers a sample on its strobe at cycle T, forms the real part's two products at
+T+1 and the imaginary part's at T+2 on two 16 x 16 multipliers, and presents both outputs at T+4.
+It reads the next sample's sine and cosine from its table while it waits for the next strobe, and
+phase zero on an assignment. Bit sync's end event follows at T+14.
+
 Sizing
 ======
 
@@ -396,8 +401,13 @@ utilization broke the 7 mm2 limit. Among the values 4 to 10 whose macros fit, fo
 cells in that trial) come nearest the planned 100,000, so ``LANES`` is 4. The design accepts at
 most four concurrent bursts.
 
-As built, the block has 127,791 synthesized cells by the sign-off command's count (127,800 by the
-synthesis report, which the outline below uses), about 25,800 in each lane, and nine SRAM
+Release 1.1 recovers lane area without a change of function: the lane's mixer forms its complex
+product on two multipliers over two cycles instead of four in one. Each lane is then 23,380 cells
+against 25,836, and the sizing rule, applied again over ``LANES`` from 4 to 10, still gives 4: four
+lanes make 117,974 cells, five about 141,000.
+
+As built, the block has 117,974 synthesized cells by the sign-off command's count (117,983 by the
+synthesis report, which the outline below uses), about 23,400 in each lane, and nine SRAM
 instances:
 
 .. list-table::
@@ -422,7 +432,8 @@ instances:
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``1eb578a``. Its scan netlist of 127,800 cells and nine SRAMs fills
-62% of a core of 2,562.24 x 1,708.56 um (4.378 mm2), in a die of 2,582.40 x 1,731.24 um
-(4.471 mm2) with the 1.5 to 1 aspect ratio of the floorplan. A later change of the RTL needs a
+The RTL of release 1.1 is frozen at commit ``5715607``. Its scan netlist of 117,983 cells and nine
+SRAMs fills 62% of a core of 2,505.12 x 1,670.76 um (4.185 mm2), in a die of 2,525.28 x
+1,693.44 um (4.276 mm2) with the 1.5 to 1 aspect ratio of the floorplan. Release 1.0's RTL was
+frozen at commit ``1eb578a``, with 127,800 cells in a die of 2,582.40 x 1,731.24 um (4.471 mm2). A later change of the RTL needs a
 reason from a sign-off report, a review or a failing test, and is recorded with that reason.
