@@ -334,10 +334,15 @@ band-margin: $(OUT)/synth/$(DESIGN).v
 	rm -rf $(BAND_MARGIN_OUT) && mkdir -p $(BAND_MARGIN_OUT)/$(DESIGN)
 	cp -a $(OUT)/synth $(BAND_MARGIN_OUT)/$(DESIGN)/
 	BAND_UTILIZATION=$(BAND_MARGIN_FILL) $(MAKE) grt BUILD=$(BAND_MARGIN_OUT)
+	$(MAKE) band-margin-check
+
+.PHONY: band-margin-check
+band-margin-check:
 	@grep -h "^band " $(BAND_MARGIN_OUT)/$(DESIGN)/reports/place_regions.rpt
 	@overflow=$$(sed -n 's/^overflow: \([0-9][0-9]*\) tracks$$/\1/p' $(BAND_MARGIN_OUT)/$(DESIGN)/reports/grt.rpt); \
-		if test "$$overflow" = 0; then echo "band-margin: PASS, band fill $(BAND_MARGIN_FILL), overflow 0 tracks"; \
-		else echo "band-margin: FAIL, band fill $(BAND_MARGIN_FILL), overflow $${overflow:-not reported} tracks"; exit 1; fi
+		if test -z "$$overflow"; then echo "band-margin: FAIL, the global route report gives no overflow"; exit 1; \
+		elif test "$$overflow" = 0; then echo "band-margin: PASS, band fill $(BAND_MARGIN_FILL), overflow 0 tracks"; \
+		else echo "band-margin: FAIL, band fill $(BAND_MARGIN_FILL), overflow $$overflow tracks"; exit 1; fi
 
 # sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
 # it, with the stricter antenna reading beside it
