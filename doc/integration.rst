@@ -2,17 +2,19 @@
 Otranto integration
 =====================
 
-The block ``otranto`` is placed in the chip as one hard macro of 2,582.40 x 1,731.24 um. Its signal
+The block ``otranto`` is placed in the chip as one hard macro of 2,525.28 x 1,693.44 um. Its signal
 pins lie on the die edge on Metal2 and Metal3, its supplies are vertical TopMetal1 straps, and one
 horizontal Metal5 track in four over its core is left empty for the chip's own wires. It has two
 clocks, ``clk`` at 127.5 MHz and ``ring_clk`` at 25 MHz, which are asynchronous to each other, and
 two timing modes: ``func`` for operation and ``shift`` for scan shift.
 
-The layout figures are those of the routed block of run 13 (commit ``16bfb36``), which run 15
-rebuilt unchanged from a clean checkout of commit ``b2014ea`` and signed off. The figures of the
-views are those that ``make views`` wrote from it at that commit. Each table names the target or
-report that gives its figures. Figures marked [#rc]_ rest on the one extraction described under
-Parasitics.
+The layout figures are those of the routed block of release 1.1, built by the flow of commit
+``7b6f0b0`` from the RTL frozen at commit ``5715607``, and the figures of the views are those that
+``make views`` wrote from that layout. Each table names the target or report that gives its figures.
+The clock check, the compliance check, the reserved-track probe and the sign-off command have not
+yet been run on the 1.1 layout. The figures that only they give are still those of release 1.0 (the
+layout of run 13, signed off in run 15 at commit ``b2014ea``), and each is marked as such. Figures
+marked [#rc]_ rest on the one extraction described under Parasitics.
 
 Views
 =====
@@ -71,14 +73,14 @@ origin at the southwest corner of the die.
      - west
      - Metal3
      - y 31.50
-   * - ``time_count``, ``smp_i``, ``smp_q``, ``rst_n``, ``smp_valid``
+   * - ``time_count``, ``smp_q``, ``smp_i``, ``smp_valid``, ``rst_n``
      - west
      - Metal3
-     - y 459.48 to 520.80
-   * - ``rec_data``, ``rec_last``, ``rec_ready``, ``rec_valid``
+     - y 428.40 to 489.72
+   * - ``rec_data``, ``rec_ready``, ``rec_valid``, ``rec_last``
      - east
      - Metal3
-     - y 600.60 to 938.28
+     - y 580.44 to 902.16
    * - ``ring_rst_n``, ``ring_out_frame``, ``ring_out``, ``ring_in_frame``, ``ring_in``,
        ``ring_clk``
      - north
@@ -87,7 +89,7 @@ origin at the southwest corner of the die.
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x 10.56 to 180.48
+     - x 10.56 to 196.80
    * - ``VDD``, ``VSS``
      - straps over the core
      - TopMetal1
@@ -105,7 +107,7 @@ block's tree, and ``ring_clk`` on the north edge among the ring pins. Both trees
 block and inside its timing views, which carry each tree's delay as clock tree path arcs and count
 every other arc from the clock pin.
 
-.. list-table:: Clock trees at the registers [#rc]_
+.. list-table:: Clock trees at the registers, release 1.0 layout [#rc]_
    :header-rows: 1
 
    * - Corner
@@ -133,13 +135,16 @@ every other arc from the clock pin.
      - 0.412
      - 0.007
 
-Insertion is the latest arrival over the 14,244 ``clk`` sinks and the 312 ``ring_clk`` sinks, and
-skew the spread of their arrivals. Both are printed by ``make clock-tree`` (``clock:`` lines, one
-corner a session), which ``make own-checks`` runs on the routed block with the wires extracted. The
-mean arrival is the one that the sign-off command's timing takes as the reference of the port
-budgets, and is read from the figures ``clock_arrival_clk_func_*`` of the sign-off report
-(``build/signoff/otranto/report.json``). The chip's tree must deliver ``clk`` to the block's pin
-about one mean arrival ahead of the chip's registers that exchange data with the block, so that both
+Insertion is the latest arrival over a clock's sinks, and skew the spread of their arrivals. Both
+are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), which
+``make own-checks`` runs on the routed block with the wires extracted. The mean arrival is the one
+that the sign-off command's timing takes as the reference of the port budgets, and is read from the
+figures ``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``).
+Neither the clock check nor the sign-off command has been run on the release 1.1 layout yet, so the
+table still gives the figures of release 1.0, over its 14,244 ``clk`` sinks and 312 ``ring_clk``
+sinks. The 1.1 tree has 13,808 ``clk`` sinks and 312 ``ring_clk`` sinks (clock tree stage report,
+``build/otranto/reports/cts.rpt``). The chip's tree must deliver ``clk`` to the block's pin about
+one mean arrival ahead of the chip's registers that exchange data with the block, so that both
 sides see the same edge.
 
 Port budgets
@@ -235,11 +240,13 @@ Timing views
 
 Each timing view is written with only its own corner's libraries loaded, from its mode's
 constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ at the reset
-pins only. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
-the recovery before ``clk`` at the pin grows by about 5.1 ns at the slow corner. The other arcs of
-the two modes agree within 0.33 ps where their tables have the same shape. Only ``rec_data[36]`` at
-the typical corner has a table of another shape in one mode, and it was not compared. Every pin,
-the scan ports included, carries the same arcs in both modes.
+pins and in the minimum period of ``ring_clk``. With ``test_mode`` high the reset pins reach every
+flip-flop through the reset tree, so the recovery before ``clk`` at the pin grows by about 5.2 ns at
+the slow corner. The minimum period of ``ring_clk`` is 4.943 ns in ``func`` and 4.572 ns in
+``shift`` at the slow corner, and 2.176 and 2.054 ns at the fast corner, far below its 40 ns period
+in either mode. Away from the reset pins the two modes are 370.78 ps apart, which is this arc at the
+slow corner. Every other arc agrees within 0.19 ps, every table has the same shape in both modes,
+and every pin, the scan ports included, carries the same arcs in both modes.
 
 .. list-table:: Recovery before the clock at the pin, largest value of the view's table [#rc]_
    :header-rows: 1
@@ -251,24 +258,24 @@ the scan ports included, carries the same arcs in both modes.
      - fast (ns)
    * - ``rst_n`` to ``clk``
      - ``func``
-     - -1.399
-     - -0.868
-     - -0.602
+     - -1.196
+     - -0.739
+     - -0.513
    * - ``rst_n`` to ``clk``
      - ``shift``
-     - 3.690
-     - 2.344
-     - 1.501
+     - 4.028
+     - 2.586
+     - 1.656
    * - ``ring_rst_n`` to ``ring_clk``
      - ``func``
-     - 0.857
-     - 0.541
-     - 0.362
+     - 0.775
+     - 0.486
+     - 0.326
    * - ``ring_rst_n`` to ``ring_clk``
      - ``shift``
-     - 3.961
-     - 2.508
-     - 1.641
+     - 4.666
+     - 2.956
+     - 1.936
 
 ``make views-check`` prints this table from the timing views (``views: recovery`` lines), and the
 comparison of the two modes away from the reset pins on the line that follows them.
@@ -317,23 +324,23 @@ fit in what the block leaves of that bound:
    * - ``rst_n``
      - ``func``
      - 7.381
-     - 7.559
-     - 7.656
+     - 7.560
+     - 7.657
    * - ``rst_n``
      - ``shift``
-     - 2.296
-     - 4.351
-     - 5.555
+     - 2.121
+     - 4.217
+     - 5.479
    * - ``ring_rst_n``
      - ``func``
-     - 6.743
-     - 7.150
-     - 7.371
+     - 6.777
+     - 7.172
+     - 7.386
    * - ``ring_rst_n``
      - ``shift``
-     - 3.640
-     - 5.182
-     - 6.090
+     - 2.881
+     - 4.698
+     - 5.773
 
 Each timing view stage of ``make views`` prints its row of this table
 (``views: MODE CORNER: PIN to the flip-flops it clears``), which stays in the stage's log,
@@ -341,7 +348,7 @@ Each timing view stage of ``make views`` prints its row of this table
 
 The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
 Note that a top that applies the same bound through a view reads more slack than this table gives,
-4.690 ns for ``rst_n`` in ``shift`` at the slow corner (``make views-top``). The recovery arc of a
+4.356 ns for ``rst_n`` in ``shift`` at the slow corner (``make views-top``). The recovery arc of a
 view already has the clock insertion taken off, and ignoring clock latency at the top drops it a
 second time, so the table is the figure to use.
 
@@ -359,9 +366,12 @@ through another buffer.
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0 to 12
+   * - 0, 1, 3, 5, 7, 9, 11
      - ``clk``
-     - 1,095
+     - 1,061
+   * - 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 1,062
    * - 13
      - ``ring_clk``
      - 312
@@ -370,10 +380,10 @@ The placement stage writes the chains to ``build/otranto/reports/scan_chains.rpt
 with its clock and length.
 
 In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns. In operation both are
-low. ``scan_en`` drives a tree of 2,080 buffers to the 14,547 scan enables and the clock gates' test
-enables, and neither pin is timed in any view. The tree is reported on the ``scan:`` lines of the
-placement stage's log (``build/otranto/logs/4_place.log``), and ``make scan`` prints the number of
-scan flip-flops.
+low. ``scan_en`` drives a tree of 2,017 buffers to its 14,112 loads, the scan enables and the clock
+gates' test enables, and neither pin is timed in any view. The tree is reported on the ``scan:``
+lines of the placement stage's log (``build/otranto/logs/4_place.log``), and ``make scan`` prints
+the number of scan flip-flops.
 
 Exceptions left out of the views
 ================================
@@ -430,7 +440,7 @@ from the die origin, every fourth track from the first, at y = 1.68 k um.
    * - wire width
      - 0.2 um
    * - reserved tracks over the core
-     - 1,017, from y = 11.76 to 1,718.64 um
+     - 995, from y = 11.76 to 1,681.68 um
    * - opening in the abstract
      - 0.68 um, and 1.04 um at the first and last track
 
@@ -438,12 +448,15 @@ The layer, pitch, offset and width are those of the rules stage's report
 (``build/rules/rules.rpt``). ``make views-check`` prints the number of reserved tracks over the core
 and their span, and the abstract stage of ``make views`` prints the openings.
 
-The routed block, from which the GDS is streamed, has no shape on any reserved track (0 of 69,690
-Metal5 shapes, ``make compliance``). With a 0.2 um Metal5 wire on each of the 1,017 tracks across
-the core, the router's design rule check of the routed block finds no marker
-(``make reserved-probe``). The probe's wires end at the core, and in the 10.08 um margins east and
-west of it only the compliance check covers the tracks. The seven tracks of each die margin, south
-and north of the core, are not reserved and stay obstructed.
+The compliance check (``make compliance``) and the reserved-track probe (``make reserved-probe``)
+have not yet been run on the release 1.1 layout. On the routed block of release 1.0, from which its
+GDS was streamed, the compliance check found no shape on any reserved track (0 of 69,690 Metal5
+shapes), and with a 0.2 um Metal5 wire on each of its 1,017 tracks across the core the router's
+design rule check found no marker. For the 1.1 abstract, the router's check of a top with a wire on
+each of the 995 tracks finds no marker (``abstract:`` line of ``make views-check``). The probe's
+wires end at the core, and in the 10.08 um margins east and west of it only the compliance check
+covers the tracks. The seven tracks of each die margin, south and north of the core, are not
+reserved and stay obstructed.
 
 The chip may route one minimum-width Metal5 wire on each reserved track, centred on it, from edge to
 edge of the block. The wire must not be wider, leave the track or change layer inside the block's
@@ -459,8 +472,8 @@ timing nor its views.
 Supplies
 ========
 
-``VDD`` and ``VSS`` are 34 vertical TopMetal1 straps each, 2.2 um wide, from y = 11.12 to
-1,720.12 um. A ``VSS`` strap starts at x = 22.58 um and a ``VDD`` strap at x = 60.38 um, and each
+``VDD`` and ``VSS`` are 33 vertical TopMetal1 straps each, 2.2 um wide, from y = 11.12 to
+1,682.32 um. A ``VSS`` strap starts at x = 22.58 um and a ``VDD`` strap at x = 60.38 um, and each
 repeats every 75.6 um (``views: supply`` lines of ``make views-check``). Below them the block has
 its own grid of Metal5 straps and Metal1 rails.
 
@@ -469,11 +482,12 @@ which has nothing on that layer, and TopVia2 arrays join them to each ``VDD`` an
 they cross. In the chip's grid script this is a macro grid over the block with only a connection from
 TopMetal2 to TopMetal1.
 
-The block's static drop and its power in the workload, fed at all 34 straps of each net, are given
-in the README's targets table. They are the figures ``ir_drop_pct``, ``ir_drop_mv`` and
-``power_mw`` of the sign-off report (``build/signoff/otranto/report.json``). The limit of 3% holds
-from the chip's supply to the block's cells, and the chip's drop to the straps adds to the block's,
-so the chip may drop up to the straps no more than 3% less the block's figure.
+The block's static drop and its power in the workload, fed at all straps of each net, are given in
+the README's targets table. They are the figures ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of
+the sign-off report (``build/signoff/otranto/report.json``). Until the sign-off command has been run
+on the 1.1 layout they are those of release 1.0, whose block had 34 straps of each net. The limit of
+3% holds from the chip's supply to the block's cells, and the chip's drop to the straps adds to the
+block's, so the chip may drop up to the straps no more than 3% less the block's figure.
 
 Reading the views in a top
 ==========================
@@ -491,27 +505,27 @@ which a top cannot see through a view. The budgets then count from the clock edg
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - setup from a west input (``time_count[28]``)
-     - 4.225
-     - 4.214
-     - 4.245
-   * - setup to an east output (``rec_data[31]``)
-     - -0.342
-     - 1.126
-     - 1.948
-   * - hold from a west input (``smp_i[9]``)
-     - -2.036
-     - -1.355
-     - -0.982
-   * - hold to an east output (``rec_data[56]``)
-     - 3.258
-     - 2.043
-     - 1.383
+   * - setup from a west input (``time_count[25]``)
+     - 3.792
+     - 3.941
+     - 4.061
+   * - setup to an east output (``rec_data[9]``)
+     - -0.081
+     - 1.301
+     - 2.084
+   * - hold from a west input (``time_count[36]``, ``smp_q[10]`` at fast)
+     - -1.732
+     - -1.128
+     - -0.798
+   * - hold to an east output (``rec_data[52]``, ``rec_data[37]`` at typ)
+     - 2.987
+     - 1.875
+     - 1.261
 
 ``make views-top`` prints these paths for each mode and corner (``top:`` lines).
 
-The two negative slacks come from the missing clock latency. Inputs must hold for up to 2.04 ns
-after the clock at the block's pin, and the outputs change up to 4.05 ns after it at the slow corner.
+The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.73 ns
+after the clock at the block's pin, and the outputs change up to 3.79 ns after it at the slow corner.
 Both close once the chip's tree delivers the block's clock early by about the mean arrival, as under
 Clocks, because the budgets then count from the same edge as inside the block.
 
@@ -548,7 +562,7 @@ Checks
 
 ``make views-check`` runs the first three and ``make views-top`` the last. ``make views-probes``
 then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
-with Metal5 obstructed over the whole die, has all 1,017 tracks blocked and gives 1,017 markers. The
+with Metal5 obstructed over the whole die, has all 995 tracks blocked and gives 995 markers. The
 bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin).
 
 .. [#rc] Rests on the single extraction of the routed block's wires (see Parasitics).
