@@ -27,7 +27,8 @@ so every rail lies on a Metal5 track and the reserved tracks fall in the same pl
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
 The synthesized netlists give these outlines (the rows for 8 and 10 lanes are from an earlier RTL,
-and the row for 4 lanes is the frozen RTL's):
+and the row for 4 lanes is the floorplan report of the release 1.1 layout, from the RTL frozen at
+commit ``5715607``):
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +40,11 @@ and the row for 4 lanes is the frozen RTL's):
      - core (um)
      - die (mm2)
    * - 4
-     - 127,800
-     - 1.985
+     - 117,983
+     - 1.865
      - 0.728
-     - 2562.24 x 1708.56
-     - 4.471
+     - 2505.12 x 1670.76
+     - 4.276
    * - 8
      - 223,193
      - 3.378
@@ -260,7 +261,8 @@ A chain must not end on the first stage of a synchronizer (``stage1`` of ``reset
 ``sync_2ff``). Such a flip-flop is moved to the start of its chain instead. Each ``scan_in`` port
 reaches its chain through a buffer next to the port, and the last flip-flop drives ``scan_out``
 through another buffer, which replaces the tie cell that synthesis put on the port. Both buffers
-are kept from repair.
+are kept from repair. The release 1.1 layout has these chains (placement stage report,
+``build/otranto/reports/scan_chains.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -268,19 +270,22 @@ are kept from repair.
    * - chains
      - clock
      - flip-flops each
-   * - 0 to 12
+   * - 0, 1, 3, 5, 7, 9, 11
      - ``clk``
-     - 1,095
+     - 1,061
+   * - 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 1,062
    * - 13
      - ``ring_clk``
      - 312
 
-The loads of ``scan_en`` (14,547 scan enables and the clock gates' test enable) get their own
-tree. They are split by recursive bisection along the longer side into groups of at most eight, the
-library's fanout limit, and each group is driven by a buffer at its centre. The buffers are grouped
-the same way, level by level, until at most eight remain on the port. At ``LANES`` = 4 the tree has
-2,080 buffers in four levels. It is kept from repair, which would otherwise rebuild it as a long
-string of buffers and inverters.
+The loads of ``scan_en`` (the scan enables and the clock gates' test enable, 14,112 in the release
+1.1 layout) get their own tree. They are split by recursive bisection along the longer side into
+groups of at most eight, the library's fanout limit, and each group is driven by a buffer at its
+centre. The buffers are grouped the same way, level by level, until at most eight remain on the
+port. At ``LANES`` = 4 the tree of the release 1.1 layout has 2,017 buffers in four levels. It is
+kept from repair, which would otherwise rebuild it as a long string of buffers and inverters.
 
 Clock tree
 ==========
