@@ -26,9 +26,9 @@ in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and 
 so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
-The synthesized netlists give these outlines (the rows for 8 and 10 lanes are from an earlier RTL,
-and the row for 4 lanes is the floorplan report of the release 1.1 layout, from the RTL frozen at
-commit ``5715607``):
+The synthesized netlists give these outlines. The rows for 4 and 8 lanes are floorplan reports of
+the RTL frozen at commit ``5715607`` (the 4-lane row is that of the release 1.1 layout), and the
+row for 10 lanes is from the RTL of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +46,11 @@ commit ``5715607``):
      - 2505.12 x 1670.76
      - 4.276
    * - 8
-     - 223,193
-     - 3.378
+     - 213,714
+     - 3.298
      - 1.047
-     - 3272.64 x 2184.84
-     - 7.269
+     - 3242.40 x 2162.16
+     - 7.128
    * - 10
      - 274,378
      - 4.119
@@ -128,7 +128,11 @@ The band carries the lane bus, the scheduler, the BCH decoder and the record out
 the area of those units at 55% over the width of the east region, and at least 80 um, centred on
 the middle of the core. The band is filled less than the regions because the lane bus and the
 lanes' records also cross it on their way east. At 62% its horizontal layers ran one or two tracks
-over capacity where they pass a TopMetal1 strap's via stacks near the middle of the band. The lanes stand in ceil(``LANES``/2) columns above the band and the rest
+over capacity where they pass a TopMetal1 strap's via stacks near the middle of the band. In the
+smaller outline of release 1.1, with stacks under every strap, the decoder's part of the band kept
+one to 16 tracks over capacity at every fill tried. With stacks under every other strap and the
+routability pass described under Placement repair, the global route leaves no overflow at band
+fills of 35%, 50%, 55% and 75% (``make band-margin``, run 19). The lanes stand in ceil(``LANES``/2) columns above the band and the rest
 below it. The columns of each row are cut so that they hold equal free area, which compensates for
 the detector macros that reach into the first column.
 
@@ -180,9 +184,11 @@ one pair every 30.24 um (72 tracks), which crosses the VDD! part of every SRAM (
 least once. TopMetal1 straps are 2.2 um wide, one pair every 75.6 um.
 
 Rails repeat every nine tracks, so the rails of one net lie next to a reserved track and those of
-the other net alternate between a reserved track and a middle track. Each rail therefore reaches a
+the other net alternate between a reserved track and a middle track. Each rail reaches every other
 TopMetal1 strap of its net through its own stack: Via1 to Via3 on the rail, a Metal4 jog to the
-nearest middle track, then Via4 and TopVia1. The Metal2 and Metal3 pads and the jog are at least
+nearest middle track, then Via4 and TopVia1. ``VDD`` stacks under the first, third and later odd
+straps of its net from the west, and ``VSS`` under the second, fourth and later even ones, so only
+one strap column in two gives horizontal tracks to stacks. The Metal2 and Metal3 pads and the jog are at least
 0.56 um long, for the layers' minimum area. Each Metal5 strap sits on a middle track that only its
 own net's stacks land on, and where a stack lands on such a strap the strap's own TopVia1 array
 serves it. At the ends of a TopMetal1 strap a landing whose TopVia1 would reach past the strap
@@ -202,11 +208,12 @@ as described below. Design repair then fixes slew, capacitance and fanout, and s
 the slow corner with ideal clocks, scan flip-flops, clock gates, 5% OCV and 235 ps of setup
 uncertainty. The repair's last step, which may change the clock tree, is skipped, because the tree
 of the next stage is planned by hand. The second global placement is routability-driven and reads
-congestion with the global router's layer adjustments.
+congestion with the global router's layer adjustments. It swells cells until the busiest gcells
+are estimated at 80% of their tracks, with an inflation coefficient of 3.
 
 The placement report lists the 20 worst endpoints with the units of their start and end, and the
 worst slack, failing endpoints and total negative slack of each unit before and after setup
-repair. In run 15, at ``LANES`` = 4:
+repair. In the release 1.1 layout, at ``LANES`` = 4:
 
 .. list-table::
    :header-rows: 1
@@ -215,36 +222,36 @@ repair. In run 15, at ``LANES`` = 4:
      - worst slack before repair (ns)
      - failing endpoints
      - worst slack after repair (ns)
-   * - record output
-     - -1.525
-     - 13
-     - 0.770
    * - lane 3
-     - -1.026
-     - 45
-     - 0.286
-   * - lane 0
-     - -0.556
-     - 21
-     - 0.449
+     - -0.459
+     - 16
+     - 0.494
    * - lane 1
-     - -0.484
-     - 29
-     - 0.382
-   * - lane 2
-     - -0.291
-     - 21
-     - 0.393
-   * - detector (power memory read)
-     - -0.267
+     - -0.285
      - 3
-     - 0.355
+     - 0.301
+   * - record output
+     - -0.261
+     - 3
+     - 0.879
+   * - detector
+     - -0.179
+     - 2
+     - 0.443
+   * - lane 0
+     - -0.173
+     - 4
+     - 0.444
+   * - lane 2
+     - -0.147
+     - 4
+     - 0.469
    * - channelizer
-     - -0.010
+     - -0.075
      - 1
-     - 0.468
+     - 0.451
 
-Setup repair removes about 6,200 buffers, inserts 4,400 and resizes 19,500 cells.
+Setup repair removes about 5,700 buffers, inserts 4,200 and resizes 18,200 cells.
 
 Scan chains
 ===========
@@ -319,22 +326,22 @@ margin at sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - figure (slow corner, ``LANES`` = 4, run 15, placement wires)
+   * - figure (slow corner, ``LANES`` = 4, release 1.1 layout, placement wires)
      - value
    * - trunk length
-     - 2,498 um
+     - 2,459 um
    * - branch taps (latency at the tap output)
-     - 1.286 to 1.384 ns
-   * - ``clk`` insertion delay, all 14,244 sinks
-     - 2.904 ns
+     - 1.281 to 1.366 ns
+   * - ``clk`` insertion delay, all 13,808 sinks
+     - 2.672 ns
    * - ``clk`` skew, all sinks
-     - 0.178 ns
+     - 0.206 ns
    * - SRAM clock pins
-     - 2.726 to 2.820 ns
+     - 2.466 to 2.541 ns
    * - ``ring_clk`` insertion delay and skew
-     - 0.978 ns, 0.012 ns
+     - 1.038 ns, 0.008 ns
    * - clock nets above the leaves
-     - 541
+     - 473
 
 The clock figures are late arrivals at the sinks, which is what the skew limit is judged on. The
 skew report of the timer also counts the clock gates' enable checks, and reads far higher.

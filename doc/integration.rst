@@ -11,10 +11,9 @@ two timing modes: ``func`` for operation and ``shift`` for scan shift.
 The layout figures are those of the routed block of release 1.1, built by the flow of commit
 ``7b6f0b0`` from the RTL frozen at commit ``5715607``, and the figures of the views are those that
 ``make views`` wrote from that layout. Each table names the target or report that gives its figures.
-The clock check, the compliance check, the reserved-track probe and the sign-off command have not
-yet been run on the 1.1 layout. The figures that only they give are still those of release 1.0 (the
-layout of run 13, signed off in run 15 at commit ``b2014ea``), and each is marked as such. Figures
-marked [#rc]_ rest on the one extraction described under Parasitics.
+The clock check, the compliance check and the reserved-track probe ran on the same layout through
+``make own-checks``, and the sign-off figures are those of run 19. Figures marked [#rc]_ rest on the
+one extraction described under Parasitics.
 
 Views
 =====
@@ -107,7 +106,7 @@ block's tree, and ``ring_clk`` on the north edge among the ring pins. Both trees
 block and inside its timing views, which carry each tree's delay as clock tree path arcs and count
 every other arc from the clock pin.
 
-.. list-table:: Clock trees at the registers, release 1.0 layout [#rc]_
+.. list-table:: Clock trees at the registers [#rc]_
    :header-rows: 1
 
    * - Corner
@@ -117,33 +116,31 @@ every other arc from the clock pin.
      - ``ring_clk`` insertion (ns)
      - ``ring_clk`` skew (ns)
    * - slow
-     - 2.960
-     - 0.244
-     - 2.828
-     - 0.882
-     - 0.009
+     - 2.635
+     - 0.201
+     - 2.547
+     - 0.926
+     - 0.012
    * - typ
-     - 1.905
-     - 0.158
-     - 1.822
-     - 0.583
-     - 0.007
+     - 1.711
+     - 0.133
+     - 1.639
+     - 0.614
+     - 0.008
    * - fast
-     - 1.324
-     - 0.120
-     - 1.263
-     - 0.412
-     - 0.007
+     - 1.182
+     - 0.102
+     - 1.132
+     - 0.433
+     - 0.006
 
 Insertion is the latest arrival over a clock's sinks, and skew the spread of their arrivals. Both
 are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), which
 ``make own-checks`` runs on the routed block with the wires extracted. The mean arrival is the one
 that the sign-off command's timing takes as the reference of the port budgets, and is read from the
 figures ``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``).
-Neither the clock check nor the sign-off command has been run on the release 1.1 layout yet, so the
-table still gives the figures of release 1.0, over its 14,244 ``clk`` sinks and 312 ``ring_clk``
-sinks. The 1.1 tree has 13,808 ``clk`` sinks and 312 ``ring_clk`` sinks (clock tree stage report,
-``build/otranto/reports/cts.rpt``). The chip's tree must deliver ``clk`` to the block's pin about
+The trees have 13,808 ``clk`` sinks and 312 ``ring_clk``
+sinks. The chip's tree must deliver ``clk`` to the block's pin about
 one mean arrival ahead of the chip's registers that exchange data with the block, so that both
 sides see the same edge.
 
@@ -448,11 +445,10 @@ The layer, pitch, offset and width are those of the rules stage's report
 (``build/rules/rules.rpt``). ``make views-check`` prints the number of reserved tracks over the core
 and their span, and the abstract stage of ``make views`` prints the openings.
 
-The compliance check (``make compliance``) and the reserved-track probe (``make reserved-probe``)
-have not yet been run on the release 1.1 layout. On the routed block of release 1.0, from which its
-GDS was streamed, the compliance check found no shape on any reserved track (0 of 69,690 Metal5
-shapes), and with a 0.2 um Metal5 wire on each of its 1,017 tracks across the core the router's
-design rule check found no marker. For the 1.1 abstract, the router's check of a top with a wire on
+On the routed block, from which its GDS is streamed, the compliance check (``make compliance``)
+finds no shape on any reserved track (0 of 47,785 Metal5 shapes). With a 0.2 um Metal5 wire on each
+of the 995 tracks across the core, the router's design rule check finds no marker (``make
+reserved-probe``). For the abstract, the router's check of a top with a wire on
 each of the 995 tracks finds no marker (``abstract:`` line of ``make views-check``). The probe's
 wires end at the core, and in the 10.08 um margins east and west of it only the compliance check
 covers the tracks. The seven tracks of each die margin, south and north of the core, are not
@@ -484,8 +480,7 @@ TopMetal2 to TopMetal1.
 
 The block's static drop and its power in the workload, fed at all straps of each net, are given in
 the README's targets table. They are the figures ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of
-the sign-off report (``build/signoff/otranto/report.json``). Until the sign-off command has been run
-on the 1.1 layout they are those of release 1.0, whose block had 34 straps of each net. The limit of
+the sign-off report (``build/signoff/otranto/report.json``). The limit of
 3% holds from the chip's supply to the block's cells, and the chip's drop to the straps adds to the
 block's, so the chip may drop up to the straps no more than 3% less the block's figure.
 
