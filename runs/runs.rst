@@ -200,3 +200,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - not run
      - not run
      - not run
+   * - :doc:`19 <19_release_1_1>`
+     - 46a3ca7
+     - 4
+     - GDS, full sign-off, SIGNOFF PASS, release 1.1
+     - +0.207
+     - 0
+     - +0.133 (fast)
+     - 0
+     - 0
+     - 1.98
