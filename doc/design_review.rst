@@ -173,21 +173,22 @@ requirements, the plan of the change and the lane's run records.
        sample are read in the idle cycles and the product runs on two multipliers over two cycles,
        so the output stays at T+4 and the end event at T+14.
      - Mixer unit test (each output within T+5 of its strobe), the lane's assertion in every
-       testbench run, and the lane turnaround test at the 16-cycle spacing.
+       testbench run, and the lane turnaround test at the 16-cycle spacing (runs 18 and 19, and CI).
    * - DR-15
      - The locked die-area goal pins the earlier outline within 1,000 um2, so a smaller die fails it,
        and a goal pinned to the smaller die fails the earlier release.
      - high
      - The goal allows any die up to the earlier outline until the RTL freeze, and is pinned to the
        new outline after it. The earlier release stays buildable from its commit.
-     - The sign-off command's goals check on each release's run.
+     - The sign-off command's goals check on each release's run (run 19 passes both die-area goals,
+       the locked ceiling and the project's pin to the 1.1 outline).
    * - DR-16
      - The shorter clock trunk is worth about 0.05 ns of insertion delay. Most of the earlier rise
        from 2.732 to 2.960 ns came from balancing the local trees in 0.1 ns steps, so a 2.7 ns
        target would be missed.
      - medium
      - The limit stays 3.0 ns, and 2.8 ns at the slow corner is an aim, sought in the local trees.
-     - The clock insertion check at each corner, with the before-and-after table in the run record.
+     - The clock insertion check at each corner, with the before-and-after table in run 19.
    * - DR-17
      - The earlier RTL gave +0.181 to +0.215 ns of setup slack over four layouts, so a target of
        +0.2 ns has no margin, and a single-stage 16 x 16 product behind an operand select would be
@@ -195,14 +196,14 @@ requirements, the plan of the change and the lane's run records.
      - low
      - The requirement stays slack of at least 0 with 235 ps of uncertainty. Keeping the earlier
        slack is an aim, and the product keeps the two-stage split.
-     - The sign-off command's slack check, with the worst paths in the run record.
+     - The sign-off command's slack check, with the worst paths in run 19.
 
 Results of the flow runs
 ========================
 
-The rows covered by the flow were last run in run 15 (commit ``b2014ea``, see Runs) on the layout
-of run 13, and every check named below passed there. The figures are given once, in the README's
-targets table and the run 15 record, or in the flow report named in the row. The testbench rows are
+The rows covered by the flow were last run in run 19 (commit ``46a3ca7``, see Runs) on the layout
+of release 1.1, and every check named below passed there. The figures are given once, in the
+README's targets table and the run 19 record, or in the flow report named in the row. The testbench rows are
 covered by the sign-off bench check, in which every run passes. The reserved-track probe with the
 wires one track over ran only in run 06.
 
@@ -216,8 +217,9 @@ wires one track over ran only in run 06.
    * - DR-1
      - power grid stage; compliance check and reserved-track probe on the routed block
      - check_power_grid passes on VDD and VSS; no Metal5 shape on a reserved track; a 0.2 um
-       Metal5 wire on each of the 1,017 reserved tracks gives no design rule marker in the router's
-       checker, against 13,641 markers with the wires one track over (run 06)
+       Metal5 wire on each of the 995 reserved tracks gives no design rule marker in the router's
+       checker, against 13,641 markers with the wires one track over (run 06, on the 1,017 tracks of
+       that outline)
    * - DR-2
      - compliance check on the routed block
      - no clock wire below Metal4 outside pin access on any clock net above the leaves
@@ -229,10 +231,14 @@ wires one track over ran only in run 06.
        integration notes' clock table for all three); the slack and clocks checks pass
    * - DR-4
      - placement run with utilization per region, global route
-     - every region between 61% and 64% placed (``place_regions.rpt``), no overflow at global route
+     - the west region and the lanes between 62% and 65% placed and the band at 59%
+       (``place_regions.rpt``), no overflow at global route, nor with the band filled five points
+       less (``make band-margin``)
    * - DR-5
-     - floorplan fit check at 8 and 10 lanes
-     - the check fails at both (7.269 and 8.734 mm2 against 7 mm2)
+     - floorplan fit check at 8 and 10 lanes, on release 1.0's RTL; floorplan at 8 lanes on release
+       1.1's
+     - the check fails at both (7.269 and 8.734 mm2 against 7 mm2); the 1.1 RTL's 8-lane die is
+       7.128 mm2, still over the limit
    * - DR-8
      - scan shift simulation of the routed netlist
      - 14 of 14 chains pass with 0101 and zeros
