@@ -203,9 +203,9 @@ Results of the flow runs
 
 The rows covered by the flow were last run in run 19 (commit ``46a3ca7``, see Runs) on the layout
 of release 1.1, and every check named below passed there. The figures are given once, in the
-README's targets table and the run 19 record, or in the flow report named in the row. The testbench rows are
-covered by the sign-off bench check, in which every run passes. The reserved-track probe with the
-wires one track over ran only in run 06.
+README's targets table and the run 19 record, or in the flow report named in the row. The
+testbench rows are covered by the sign-off bench check, in which every run passes. The
+reserved-track probe with the wires one track over ran only in run 06.
 
 .. list-table::
    :header-rows: 1

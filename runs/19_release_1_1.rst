@@ -254,13 +254,27 @@ with this run's log and report (``report.json``), and the README's figures were 
 netlist, 63.2 % placed``), and the overflow at a band fill of 50% from ``make band-margin`` at 8
 threads. CI runs the floorplan target check on every landing.
 
+The kit's extra DRC rules
+=========================
+
+``signoff run signoff/otranto_extra.toml -D out=DIR --only drc -j 3 --out OUT`` ran on copies of
+the routed GDS and DEF of the ``--record`` build, whose DEF is byte-identical to the release
+build's. At three cores the command split the extra deck into six jobs::
+
+    PASS  drc          3 of 3 items passed, 8619 s
+            note: density was not checked
+    SIGNOFF PARTIAL otranto-extra (not signed off): 1 passed; not run: ...
+
+The deck check ran 862 KLayout rules, the main deck's and the extra ones, and found no marker
+(``drc_violations`` 0). It took 2.4 hours beside ``make signoff`` and the release run.
+
 Not checked
 ===========
 
 The trials of the global route ran at 4 threads (band fills of 35% and 75% at 3), and the flow's
 results depend on the thread count, so only the 8-thread runs of ``make`` and ``make band-margin``
-are the release's. The kit's extra DRC rules and its density rules were not run on the 1.1 GDS,
-and the SRAMs are black boxes to DRC and LVS. Glitch power and current density are not judged.
+are the release's. The kit's density rules were not run, and the SRAMs are black boxes to DRC and
+LVS. Glitch power and current density are not judged.
 The lane logic that run 18 found idle at the accepted input rate (the decimator's adders, bit
 sync's per-cycle sums and time stamps) was left as it is, since the mixer alone saved more than
 2,000 cells a lane.
