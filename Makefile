@@ -169,15 +169,19 @@ views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top
 		|| { echo "views-probe: FAIL, the top read passed an abstract without $(BAD_PIN) (exit $$status)"; exit 1; }
 	@echo "views-probe: PASS, the view check and the router failed the whole-die Metal5 obstruction, and the top read failed without $(BAD_PIN)"
 
+# a picture of the layout; the first argument names the log, the second sets the picture's inputs
+define image
+	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(2) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -25 $(LOGS)/$(1).log; exit 1; }
+endef
+
 $(REPORTS)/route.png: flow/image.tcl $(OUT)/8_final.odb
-	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE=$@ $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
-		|| { tail -25 $(LOGS)/route_image.log; exit 1; }
+	$(call image,route_image,IMAGE_DEF=$(OUT)/final.def IMAGE=$@)
 
 # the README's picture of the routed block, committed
 .PHONY: doc-image
 doc-image: flow/image.tcl $(OUT)/8_final.odb
-	QT_QPA_PLATFORM=offscreen OUT=$(OUT) IMAGE_DEF=$(OUT)/final.def IMAGE_WIDTH=900 IMAGE=doc/images/$(DESIGN)_route.png \
-		$(IMAGE_TOOL) flow/image.tcl > $(LOGS)/doc_image.log 2>&1 || { tail -25 $(LOGS)/doc_image.log; exit 1; }
+	$(call image,doc_image,IMAGE_DEF=$(OUT)/final.def IMAGE_WIDTH=900 IMAGE=doc/images/$(DESIGN)_route.png)
 
 # the router's congestion map of the global route; the heat map needs a window, kept offscreen
 CONGESTION_TOOL ?= openroad -gui -no_init
@@ -189,8 +193,7 @@ $(REPORTS)/congestion.png: flow/congestion_image.tcl $(OUT)/6_grt.odb
 congestion-image: $(REPORTS)/congestion.png
 
 $(REPORTS)/place.png: flow/image.tcl $(OUT)/4_place.odb
-	QT_QPA_PLATFORM=offscreen OUT=$(OUT) $(IMAGE_TOOL) flow/image.tcl > $(LOGS)/image.log 2>&1 \
-		|| { tail -25 $(LOGS)/image.log; exit 1; }
+	$(call image,image,)
 
 check-floorplan: $(OUT)/4_place.odb
 	$(FLOW_ENV) $(PNR) flow/check_targets.tcl > $(LOGS)/check_targets.log 2>&1; status=$$?; \
