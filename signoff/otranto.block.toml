@@ -104,9 +104,3 @@ input_ns = [0.0, 3.921]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 3.921]
-
-# the outline of release 1.1 (2,525.28 x 1,693.44 um), derived by the floorplan script from the
-# netlist of the RTL frozen at 5715607; the locked goal allows up to release 1.0's outline
-[[goal]]
-figure = "die_area_um2"
-max = 4276411

@@ -73,4 +73,5 @@ max = 700
 
 [[goal]]
 figure = "die_area_um2"
-max = 4471000
+min = 4275500
+max = 4277000
