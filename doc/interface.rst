@@ -260,11 +260,12 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
        twiddle pointer is 256 and leaves it unchanged otherwise)
    * - 02
      - ``STATUS``
-     - R
+     - R, W1C
      - 0
      - bit 0 ``twiddle_loaded``, bit 1 ``sweep_done``, bit 2 ``fft_late``, bit 3 ``sched_late``,
        bit 4 ``cand_overflow``, bit 5 ``table_overflow``, bit 6 ``enable``, bits 25:16 lanes busy;
-       bits 2 to 5 hold until a core reset
+       bits 2 to 5 are set by their events and hold until a core reset or, in release 1.2, a
+       write with a 1 in their bit (see below)
    * - 03
      - ``TW_PTR``
      - RW
@@ -352,6 +353,30 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
      - 0
      - bit 0 busy, bit 1 locked, bit 2 bit sync, bit 3 frame found, bit 4 replaying,
        bits 28:16 ``F8``
+   * - 30
+     - ``REVISION``
+     - R
+     - 1
+     - the layout's revision: 1 in release 1.2; releases 1.0 and 1.1 read zero here, as at any
+       unused address
+
+Status flags
+------------
+
+Each of the four error flags in ``STATUS`` (bits 2 to 5) is set by a one-cycle pulse from its
+source: the channelizer for ``fft_late``, the scheduler for ``sched_late``, the detector for
+``cand_overflow`` and the lane table for ``table_overflow``. In releases 1.0 and 1.1 a flag holds
+until a core reset, and a write to ``STATUS`` is ignored.
+
+In release 1.2 a write to ``STATUS`` clears each of bits 5:2 whose written data bit is 1 and leaves
+the others (write one to clear). Bits 0, 1, 6 and 25:16 stay read-only, so a write of any value to
+them changes nothing. The write takes effect in the core cycle in which it executes, like any other
+register write, and a flag whose event comes in that same cycle is set after it, so an event is
+never lost. Software that reads ``STATUS`` and writes back the value read therefore clears exactly
+the flags it saw; one that was set between the read and the write stays set. The status field of a
+housekeeping record is the value of ``STATUS`` in the cycle of the record's request, before or
+after a clear as the two were executed. Software tells the releases apart by ``REVISION``, since
+``ID`` is the same in all three.
 
 Twiddle load
 ------------
@@ -390,6 +415,15 @@ Where requests meet
        when its next message ends drops that message
    * - collision and assignment in one search
      - both are carried out; the new carrier gets a free lane and the busy lane replays
+   * - ``STATUS`` write clearing a flag and that flag's event in the same cycle (release 1.2)
+     - the flag is set after the cycle
+   * - ``STATUS`` write and ``HOUSEKEEPING`` write (release 1.2)
+     - executed in the order of their frames, one register access at a time, so the record's
+       status field shows the flags as they stood before the clear or after it
+   * - core reset followed at once by a ``STATUS`` write (release 1.2)
+     - the reset clears the flags, an event in the first core cycle after it sets its flag, and
+       the write, which executes no sooner than any first write after a core reset, clears the
+       flags set since then whose bit is 1
 
 Resets
 ======
