@@ -82,7 +82,7 @@ $(OUT)/6_grt.odb: flow/grt.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL)
 $(OUT)/7_route.odb: flow/route.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/6_grt.odb $(SDC_FILES)
 	$(call stage,flow/route.tcl,7_route,route)
 
-$(OUT)/8_final.odb: flow/final.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/7_route.odb $(SDC_FILES)
+$(OUT)/8_final.odb: flow/final.tcl flow/routed.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/7_route.odb $(SDC_FILES)
 	$(call stage,flow/final.tcl,8_final,final)
 	@cat $(REPORTS)/final.rpt
 
