@@ -1,21 +1,14 @@
-# The block's sign-off configuration shared by signoff/otranto.toml (the sign-off) and
-# signoff/otranto_extra.toml (the kit's extra DRC rules alone).
+# The block's sign-off configuration shared by signoff/otranto.toml (release 1.1's layout),
+# signoff/otranto_eco.toml (release 1.2's, the ECO) and signoff/otranto_extra.toml (the kit's extra
+# DRC rules alone). Each of them names its own design description, netlist and layout, since an
+# included file cannot be overridden.
 include = "signoff/otranto.limits.toml"
-design = "design.json"
 patience = 3
 
 # the sign-off command fits runs of about 150,000 cells at 130 nm on this machine, so the netlist is
 # held to 0.75 of the locked cell ceiling
 [limits]
 size_ratio = 0.75
-
-[vars]
-out = "build/otranto"
-
-[files]
-synth = "build/otranto/synth/otranto.v"
-def = "$out/final.def"
-gds = "$out/final.gds"
 
 [[mode]]
 name = "func"

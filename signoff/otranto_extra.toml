@@ -3,6 +3,12 @@
 # rules out, as the command does for any release over 10,000 cells; runs/16 records their result.
 include = "signoff/otranto.block.toml"
 name = "otranto-extra"
+design = "design.json"
+
+[files]
+synth = "build/otranto/synth/otranto.v"
+def = "build/otranto/final.def"
+gds = "build/otranto/final.gds"
 
 [decks]
 extra_rules = true
