@@ -82,16 +82,20 @@ $(OUT)/6_grt.odb: flow/grt.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL)
 $(OUT)/7_route.odb: flow/route.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/6_grt.odb $(SDC_FILES)
 	$(call stage,flow/route.tcl,7_route,route)
 
+SRAM_MASTERS := $(foreach size,$(MACRO_SIZES),RM_IHPSG13_1P_$(size)_c2_bm_bist)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# a make call on another build's layout (the ECO's) reads its database and GDS as they are
+ifeq ($(OUT),$(BUILD)/$(DESIGN))
 $(OUT)/8_final.odb: flow/final.tcl flow/routed.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/7_route.odb $(SDC_FILES)
 	$(call stage,flow/final.tcl,8_final,final)
 	@cat $(REPORTS)/final.rpt
 
-SRAM_MASTERS := $(foreach size,$(MACRO_SIZES),RM_IHPSG13_1P_$(size)_c2_bm_bist)
-PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 	$(PYTHON) flow/gds.py $(OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) > $(LOGS)/gds.log 2>&1 \
 		|| { tail -25 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
+endif
 
 # hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
 # clock arrivals resolved, and a timing view of each mode at each corner
@@ -383,3 +387,5 @@ ci:
 	$(MAKE) proof
 	$(MAKE) lane-inputs
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
+
+include eco/eco.mk
