@@ -437,3 +437,34 @@ SRAMs fills 62% of a core of 2,505.12 x 1,670.76 um (4.185 mm2), in a die of 2,5
 1,693.44 um (4.276 mm2) with the 1.5 to 1 aspect ratio of the floorplan. Release 1.0's RTL was
 frozen at commit ``1eb578a``, with 127,800 cells in a die of 2,582.40 x 1,731.24 um (4.471 mm2). A later change of the RTL needs a
 reason from a sign-off report, a review or a failing test, and is recorded with that reason.
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - RTL
+     - Layout
+     - Registers
+   * - 1.0
+     - frozen at ``1eb578a``
+     - the flow from the RTL
+     - the four error flags of ``STATUS`` hold until a core reset
+   * - 1.1
+     - frozen at ``5715607``, the lane mixer on two multipliers
+     - the flow from the RTL, on a smaller outline
+     - as release 1.0
+   * - 1.2
+     - release 1.1's RTL with the patch in ``eco/``
+     - an ECO on release 1.1's routed database, with release 1.1's outline, pins, placement,
+       clock tree and power grid
+     - ``STATUS`` bits 5:2 are cleared by a write of ones, and ``REVISION`` at 30 reads 1
+
+The four error flags of ``STATUS`` take their events from registered one-cycle pulses:
+``fft_late`` from the channelizer when a frame is skipped because the previous one is still being
+transformed, ``sched_late`` from the scheduler when a decision misses its apply sample,
+``cand_overflow`` from the detector when a search finds a 65th candidate, and ``table_overflow``
+from the scheduler when a new entry finds the carrier table full. A flag is set in the cycle after
+its pulse. In release 1.2 this holds also when a write clears the flag in the pulse's cycle.
