@@ -1,11 +1,11 @@
 import re
 import sys
 
-# usage: cones.py PATCHED_NETLIST ROUTED_NETLIST CHANGED_REGISTERS OUTPUT.tcl
+# usage: cones.py PATCHED_NETLIST ROUTED_NETLIST LIBERTY CHANGED_REGISTERS OUTPUT.tcl
 #
 # a changed register's data input is traced back to register and macro outputs, clock gates and
-# ports; on the way, a net whose logic the routed netlist already holds, gate for gate, is taken
-# from there, so only logic that is new becomes new cells
+# ports; on the way, a net whose logic the routed netlist already holds is taken from there, so
+# only logic that is new becomes new cells
 
 sys.setrecursionlimit(100000)
 
@@ -58,67 +58,114 @@ def drivers_of(ports, cells):
     return driver
 
 
-# structural signatures, shared by both netlists: equal numbers mean the same gates on the same
-# register outputs and ports, with drive strengths, buffers, delay cells and inverter pairs left
-# out and the inputs of symmetric gates in any order
-SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
-TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate)")
-signature_ids = {}
+def cell_functions(liberty):
+    text = open(liberty).read()
+    functions = {}
+    for cell in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        end = text.find("\n  cell", cell.end())
+        body = text[cell.end():end if end > 0 else len(text)]
+        for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s{4}\}", body, re.S):
+            function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin.group(2))
+            if function:
+                expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                functions[(cell.group(1), pin.group(1))] = compile(expression, cell.group(1), "eval")
+    return functions
 
 
-def intern(key):
-    return signature_ids.setdefault(key, len(signature_ids))
+# a net's logic as a truth table over the register outputs and ports it depends on, for nets that
+# depend on few enough of them; equal tables on equal inputs are the same logic, however the
+# gates were mapped
+SUPPORT_LIMIT = 16
 
 
-class Signatures:
-    def __init__(self, ports, cells):
+class Logic:
+    def __init__(self, ports, cells, functions):
         self.cells = cells
+        self.functions = functions
         self.driver = drivers_of(ports, cells)
-        self.memo = {}
-        self.inverted = {}
+        self.supports = {}
+        self.tables = {}
 
-    def of(self, net):
-        net = net_name(net)
-        if net in self.memo:
-            return self.memo[net]
+    def leaf(self, net):
         if net not in self.driver:
-            value = intern(("undriven", net))
+            return ("undriven", net)
+        name, pin = self.driver[net]
+        if name == "port":
+            return ("port", pin)
+        master = self.cells[name][0]
+        if SEQUENTIAL.match(master) or (master, pin) not in self.functions:
+            return ("pin", name, pin)
+        return None
+
+    def inputs(self, net):
+        name, pin = self.driver[net]
+        master, connections = self.cells[name]
+        return [(p, net_name(n)) for p, n in connections.items() if p not in OUTPUT_PINS]
+
+    def support(self, net):
+        if net in self.supports:
+            return self.supports[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = frozenset([leaf])
+        else:
+            result = frozenset()
+            for _, input_net in self.inputs(net):
+                part = self.support(input_net)
+                if part is None:
+                    result = None
+                    break
+                result |= part
+                if len(result) > SUPPORT_LIMIT:
+                    result = None
+                    break
+        self.supports[net] = result
+        return result
+
+    def table(self, net, order):
+        key = (net, order)
+        if key in self.tables:
+            return self.tables[key]
+        rows = 1 << len(order)
+        mask = (1 << rows) - 1
+        leaf = self.leaf(net)
+        if leaf is not None:
+            position = order.index(leaf)
+            value = 0
+            for row in range(rows):
+                if row >> position & 1:
+                    value |= 1 << row
         else:
             name, pin = self.driver[net]
-            if name == "port":
-                value = intern(("port", pin))
-            else:
-                master, connections = self.cells[name]
-                base = re.sub(r"_\d+$", "", master)
-                inputs = sorted((p, n) for p, n in connections.items() if p not in OUTPUT_PINS)
-                if SEQUENTIAL.match(master):
-                    value = intern(("pin", name, pin))
-                elif base in ("sg13g2_tielo", "sg13g2_tiehi"):
-                    value = intern((base,))
-                elif TRANSPARENT.match(base) and len(inputs) == 1:
-                    value = self.of(inputs[0][1])
-                elif base == "sg13g2_inv" and len(inputs) == 1:
-                    child = self.of(inputs[0][1])
-                    value = self.inverted.get(child)
-                    if value is None:
-                        value = intern(("inv", child))
-                        self.inverted[value] = child
-                elif SYMMETRIC.match(base):
-                    value = intern((base, tuple(sorted(self.of(n) for p, n in inputs))))
-                else:
-                    value = intern((base, tuple((p, self.of(n)) for p, n in inputs)))
-        self.memo[net] = value
+            values = {p: self.table(n, order) for p, n in self.inputs(net)}
+            value = eval(self.functions[(self.cells[name][0], pin)], {}, values) & mask
+        self.tables[key] = value
         return value
 
 
 def main():
-    netlist, routed_netlist, changed_path, output = sys.argv[1:5]
+    netlist, routed_netlist, liberty, changed_path, output = sys.argv[1:6]
+    functions = cell_functions(liberty)
     ports, cells = read_netlist(netlist)
-    routed = Signatures(*read_netlist(routed_netlist))
-    existing = {}
+    patched = Logic(ports, cells, functions)
+    routed = Logic(*read_netlist(routed_netlist), functions)
+    by_support = {}
     for net in routed.driver:
-        existing.setdefault(routed.of(net), net)
-    patched = Signatures(ports, cells)
+        support = routed.support(net)
+        if support and routed.leaf(net) is None:
+            by_support.setdefault(support, []).append(net)
+
+    # a routed net with the same truth table on the same inputs
+    def existing(net):
+        support = patched.support(net)
+        if not support or patched.leaf(net) is not None:
+            return None
+        order = tuple(sorted(support))
+        wanted = patched.table(net, order)
+        for candidate in sorted(by_support.get(support, [])):
+            if routed.table(candidate, order) == wanted:
+                return candidate
+        return None
     changed = [line.strip() for line in open(changed_path) if line.strip()]
     if not changed:
         sys.exit("cones: no changed register in %s" % changed_path)
@@ -140,9 +187,9 @@ def main():
         if name == "port":
             boundary[net] = ("port", pin, "")
             return
-        signature = patched.of(net)
-        if signature in existing:
-            boundary[net] = ("net", existing[signature], "")
+        match = existing(net)
+        if match is not None:
+            boundary[net] = ("net", match, "")
             return
         master, connections = cells[name]
         if SEQUENTIAL.match(master):

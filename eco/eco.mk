@@ -33,8 +33,10 @@ $(ECO_OUT)/design.json: $(ECO_PATCHES) eco/design.py design.json $(RTL) $(wildca
 $(ECO_OUT)/synth/$(DESIGN).v: $(ECO_OUT)/design.json tools/synth.tcl $(SYNTH_SDC) constraints/$(DESIGN)_common.sdc
 	$(ECO_MAKE) synth
 
-$(ECO_OUT)/cones.tcl: eco/cones.py $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/changed_registers.txt
-	python3 eco/cones.py $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/changed_registers.txt $@
+# the cones, with the logic that release 1.1's routed netlist already holds taken from there
+$(ECO_OUT)/cones.tcl: eco/cones.py $(ECO_OUT)/synth/$(DESIGN).v $(OUT)/8_final.odb $(ECO_OUT)/changed_registers.txt
+	python3 eco/cones.py $(ECO_OUT)/synth/$(DESIGN).v $(OUT)/final.v $(firstword $(SLOW_LIBS)) \
+		$(ECO_OUT)/changed_registers.txt $@
 
 $(ECO_OUT)/8_final.odb: eco/eco.tcl flow/routed.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(SDC_FILES) \
 		$(RULES)/padding.tcl $(OUT)/8_final.odb $(ECO_OUT)/cones.tcl

@@ -89,6 +89,12 @@ proc net_of {reference} {
       }
       return $::new_net($first)
     }
+    net {
+      set net [$::block findNet $first]
+      if {$net eq "NULL"} {
+        error "no net $first in the start database"
+      }
+    }
     port {
       set bterm [$::block findBTerm $first]
       if {$bterm eq "NULL"} {
