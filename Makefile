@@ -351,16 +351,23 @@ band-margin-check:
 		elif test "$$overflow" = 0; then echo "band-margin: PASS, band fill $(BAND_MARGIN_FILL), overflow 0 tracks"; \
 		else echo "band-margin: FAIL, band fill $(BAND_MARGIN_FILL), overflow $$overflow tracks"; exit 1; fi
 
-# sign-off: the block from its sources to GDS, the own checks, then the sign-off command on all of
-# it, with the stricter antenna reading beside it
+# sign-off: release 1.1's block from its sources to GDS and the ECO on it, the own checks of both
+# layouts, then the sign-off command on each configuration, with the stricter antenna reading of
+# both GDS files beside it
+SIGNOFF_ECO := signoff run signoff/$(DESIGN)_eco.toml
 .PHONY: signoff
-signoff: own-checks views antenna-probe
-	scripts/listed_miss.sh antenna-strict $(MAKE) antenna-strict > $(BUILD)/antenna-strict.log 2>&1 & \
+signoff: own-checks views antenna-probe eco-own-checks eco-views
+	( status=0; \
+		scripts/listed_miss.sh antenna-strict $(MAKE) antenna-strict || status=1; \
+		scripts/listed_miss.sh eco-antenna-strict $(MAKE) eco-antenna-strict || status=1; \
+		exit $$status ) > $(BUILD)/antenna-strict.log 2>&1 & \
 		antenna=$$!; \
-		$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS); signoff=$$?; \
+		$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS); base=$$?; \
+		$(SIGNOFF_ECO) --out $(BUILD)/signoff/$(DESIGN)-eco -j $(THREADS); eco=$$?; \
 		wait $$antenna; antenna_status=$$?; \
 		cat $(BUILD)/antenna-strict.log; \
-		test $$signoff -eq 0 && test $$antenna_status -eq 0
+		echo "signoff: release 1.1 exit $$base, ECO exit $$eco, stricter antenna readings exit $$antenna_status"; \
+		test $$base -eq 0 && test $$eco -eq 0 && test $$antenna_status -eq 0
 
 # continuous integration: model tests, the mixer's unit test and the lane turnaround test with each
 # mixer, the testbench alone and one run at a time so that its run time is measured on a quiet

@@ -198,6 +198,74 @@ requirements, the plan of the change and the lane's run records.
        slack is an aim, and the product keeps the two-stage split.
      - The sign-off command's slack check, with the worst paths in run 19.
 
+Release 1.2 ECO
+===============
+
+The plan of release 1.2, the clearing of the ``STATUS`` flags and the ``REVISION`` register as an
+ECO on release 1.1's routed database, was reviewed in the same way, against the requirements and
+release 1.1's sign-off configuration, flow scripts and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A revision number in ``ID`` bits 15:8 gives, with four lanes, ``0x0A5A_0104``: a reader of
+       bits 15:0, the testbench among them, counts 260 lanes, so the power-up check ends every
+       testbench run and a release 1.1 driver breaks.
+     - high
+     - ``ID`` is unchanged. The revision is a read-only ``REVISION`` register at address 30, which
+       reads 1 in release 1.2 and zero, as any unused address, in releases 1.0 and 1.1.
+     - The nine testbench runs of release 1.1 unchanged on the ECO design, and the ECO testbench's
+       ``REVISION`` read (run 21).
+   * - DR-19
+     - The shared block configuration names the design description and the synthesized netlist,
+       and an included file cannot be overridden. An ECO configuration that includes it either
+       fails to load with its own, or compares the ECO's netlist with release 1.1's and runs the
+       unpatched testbench on the netlists, which then fails at the four flags.
+     - medium
+     - The design, netlist and layout paths move to each top configuration. The ECO's names the
+       patched copies, its own netlist and layout, and includes the shared file with the locked
+       limits.
+     - ``signoff validate`` on every configuration, and release 1.1's sign-off figures unchanged
+       after the move (run 21).
+   * - DR-20
+     - The router moves neighbouring wires and clock trunks when it reroutes, whatever their wire
+       type, and the base flow keeps clock nets on Metal4 and Metal5 only by applying its
+       clock-layer hold in each routing session. An ECO route without it can put part of a clock
+       branch back on Metal3, while the ``[frozen]`` clock-tree keep, which compares cells, places
+       and sinks, still passes.
+     - medium
+     - The ECO round applies the routing layers, the padding and the clock-layer hold as the base
+       flow's routed repair does. The compliance counts, the reserved-track probe and the clock
+       insertion check with extracted wires run on the ECO layout.
+     - The compliance report and the clock check on the ECO layout (run 21).
+   * - DR-21
+     - A new readable value changes the crossing's read data register, not a register in
+       ``ring_registers``. A script that copies only the flags' cones misses it, equivalence fails
+       there, and the estimate of 15 to 40 cells is low, since that cone holds bit 0 of every
+       readable register and the address decode.
+     - medium
+     - The changed registers are found by comparing the patched RTL's netlist with release 1.1's,
+       which includes the read data bit. The estimate is 35 to 60 cells, and the cells-added goal
+       follows the count.
+     - Equivalence of the ECO's routed netlist to the patched RTL, and the ``[frozen]`` figures in
+       run 21.
+   * - DR-22
+     - With fill placed before a repair, a hold buffer on a new short path finds no free site and
+       is not routed before the GDS. Long rerouted nets can break the antenna rules again.
+     - low
+     - One round in the order of the base flow's routed repair: fill removed, placement, route,
+       extraction, repair, legalization with the start cells locked, antenna repair and a second
+       route, then fill, supply connection and the GDS.
+     - The sign-off command's antenna, routing and slack checks on the ECO layout, and the stricter
+       antenna check of its GDS (run 21).
+
 Results of the flow runs
 ========================
 

@@ -58,8 +58,11 @@ eco-own-checks: eco
 		CHECK_OUT=$(BUILD)/checks_eco CLOCK_WIRES=extract
 	scripts/listed_miss.sh eco-equivalence $(ECO_MAKE) equivalence EQ_NETLIST=$(ECO_OUT)/final.v
 
-eco-views: eco
+# the ECO keeps the pins and the outline, so its abstract must equal release 1.1's
+eco-views: eco $(VIEWS_DIR)/$(DESIGN).lef
 	$(ECO_MAKE) views
+	cmp $(VIEWS_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef \
+		&& echo "eco-views: the ECO's abstract equals release 1.1's"
 
 eco-antenna-strict: $(ECO_OUT)/final.gds flow/antenna_strict.py
 	python3 flow/antenna_strict.py $(ECO_OUT)/final.gds $(DESIGN) $(ANTENNA_OUT)/eco 4
