@@ -95,3 +95,7 @@ MIXER_SIM = $(SIM) sim --threads 1 --build-threads 2 --top mixer_tb
 # the lane turnaround test on one lane with the kit's buffer model; a million cycles on one thread
 # take about a second
 TURNAROUND_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 1 --build-threads 2 --top lane_turnaround_tb
+
+# the enable toggle test on the whole block; clk's 7.843 ns period needs picosecond time steps,
+# which the simulator takes only from its option, since no source file sets a time scale
+TOGGLE_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 --top enable_toggle_tb
