@@ -327,6 +327,30 @@ lane-turnaround: $(TURNAROUND_TB) $(TURNAROUND_RTL)/lane.sv $(TURNAROUND_FILES)
 			echo "lane-turnaround: FAIL, the two mixers give different results"; exit 1; }
 	@echo "lane-turnaround: PASS, with either mixer the lane is free at the snapshot on the strobe after its time-out and takes the assignment on the next one"
 
+# the whole block with the proof's input checker on every lane, CONTROL.enable written 0 and 1 in
+# back-to-back ring frames and queued behind a held table write while a sample is offered in every
+# cycle; it fails on any checker error, a missing lane report or too few toggles between samples.
+# TOGGLE_RING_PS sets ring_clk's period, so that a ring faster than the interface allows can be
+# seen to fail
+TOGGLE_OUT     := $(BUILD)/enable_toggle
+TOGGLE_TB      := tests/block/enable_toggle_tb.sv
+TOGGLE_RING_PS ?= 40000
+TOGGLE_TIMEOUT ?= 300
+TOGGLE_FILES   := $(TOGGLE_TB) $(SYNTH_RTL) tests/models/sg13g2_slgcp_1.v formal/lane_input_check.sv
+.PHONY: enable-toggle
+enable-toggle: $(TOGGLE_FILES)
+	@mkdir -p $(TOGGLE_OUT)
+	@log=$(TOGGLE_OUT)/enable_toggle.log; \
+	timeout $(TOGGLE_TIMEOUT) $(TOGGLE_SIM) +ring_period_ps=$(TOGGLE_RING_PS) $(TOGGLE_FILES) $(SRAM_MODELS) \
+		> $$log 2>&1; status=$$?; \
+	grep -h "^enable-toggle: \(result\|total\|error\)\|^lane-input:" $$log; grep -h -m 4 "^ERROR\|^FATAL" $$log; \
+	reports=$$(grep -c "^lane-input: .* shortest spacing [0-9]* cycles$$" $$log); \
+	total=$$(sed -n "s/^enable-toggle: total, //p" $$log); \
+	test $$status -eq 0 && test -n "$$total" && test $$reports -eq $(LANES) \
+		&& ! grep -q "^enable-toggle: error\|^ERROR\|^FATAL" $$log \
+		|| { echo "enable-toggle: FAIL, ring_clk $(TOGGLE_RING_PS) ps, $$reports of $(LANES) lane reports (exit $$status)"; exit 1; }; \
+	echo "enable-toggle: PASS, ring_clk $(TOGGLE_RING_PS) ps, $$total; every lane's strobes were 16 or more cycles apart and each decimation strobe followed 63 without one"
+
 # the band's routing margin: global route again, in a build folder of its own from a copy of the
 # synthesized netlist, with the band filled five points less than the flow's 55%; it fails unless
 # the route leaves no overflow
@@ -358,17 +382,19 @@ signoff: own-checks views antenna-probe
 		cat $(BUILD)/antenna-strict.log; \
 		test $$signoff -eq 0 && test $$antenna_status -eq 0
 
-# continuous integration: model tests, the mixer's unit test and the lane turnaround test with each
-# mixer, the testbench alone and one run at a time so that its run time is measured on a quiet
-# machine, coverage and mutants beside the flow to the routed GDS, the floorplan and scan targets on
-# the placed design, the own checks, the end-flag proof with its two input properties checked
-# through the testbench's cases, and early sign-off on the placed DEF
+# continuous integration: model tests, the mixer's unit test, the lane turnaround test with each
+# mixer and the enable toggle test on the whole block, the testbench alone and one run at a time so
+# that its run time is measured on a quiet machine, coverage and mutants beside the flow to the
+# routed GDS, the floorplan and scan targets on the placed design, the own checks, the end-flag
+# proof with its two input properties checked through the testbench's cases, and early sign-off on
+# the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
 	python3 -m pytest model -q -p no:cacheprovider
 	$(MAKE) mixer-test
 	$(MAKE) lane-turnaround
+	$(MAKE) enable-toggle
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
