@@ -241,7 +241,26 @@ pins and in the minimum period of ``ring_clk``. With ``test_mode`` high the rese
 flip-flop through the reset tree, so the recovery before ``clk`` at the pin grows by about 5.2 ns at
 the slow corner. The minimum period of ``ring_clk`` is 4.943 ns in ``func`` and 4.572 ns in
 ``shift`` at the slow corner, and 2.176 and 2.054 ns at the fast corner, far below its 40 ns period
-in either mode. Away from the reset pins the two modes are 370.78 ps apart, which is this arc at the
+in either mode. The arc is the period less the smallest slack between two ``ring_clk`` registers,
+recovery included. The reset mux of ``u_ring_reset`` passes the synchronizer's ``stage2`` to the
+ring's reset pins with ``test_mode`` low and ``ring_rst_n`` itself with it high. In ``func`` the
+smallest slack is therefore the recovery from ``u_ring_reset.stage2`` to
+``u_ring.u_crossing.read_data[1]`` (35.057 ns at the slow corner). In ``shift`` that path starts at
+the pin instead, and the smallest slack is the data path from ``u_ring.u_crossing.request`` to
+``u_ring.u_queue.slot[2][19]`` (35.428 ns in both modes). Both slacks are from ``report_checks`` on
+the views' own inputs. The difference follows from the modes and not from the flow. These lines of
+the constraints, the slow views and their logs show it:
+
+.. code-block:: text
+
+   otranto_func.sdc         set_case_analysis 0 [get_ports test_mode]
+   otranto_shift.sdc        set_case_analysis 1 [get_ports test_mode]
+   otranto_func_slow.lib    values("4.94315");   (ring_clk, minimum_period)
+   otranto_shift_slow.lib   values("4.57237");
+   9_views_func_slow.log    views: func slow: ring_rst_n to the flip-flops it clears, slack 6.777 ns
+   9_views_shift_slow.log   views: shift slow: ring_rst_n to the flip-flops it clears, slack 2.881 ns
+
+Away from the reset pins the two modes are 370.78 ps apart, which is this arc at the
 slow corner. Every other arc agrees within 0.19 ps, every table has the same shape in both modes,
 and every pin, the scan ports included, carries the same arcs in both modes.
 
