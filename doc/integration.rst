@@ -566,6 +566,9 @@ Checks
 * The abstract's size and pins equal the die and the routed block's pins, every timing view has every
   pin of the block, and each output's delay rises from the fast to the typical to the slow view in
   both modes.
+* Every line of the timing views' templates and cell, of the delivered constraints and of the
+  abstract's pins has a form that the check reads, so a change in a view's format cannot drop a row
+  of the printed tables unnoticed.
 * In the abstract, Metal1 to Metal4 and TopMetal1 are obstructed over the die and no layer above,
   every reserved track over the core leaves room from edge to edge for a 0.2 um wire by the layer's
   spacing table, and every other Metal5 track is blocked.
@@ -574,7 +577,7 @@ Checks
 * The bare top links every pin of the abstract and of the timing view, and has a path from a west
   input and to an east output, in each mode at each corner.
 
-``make views-check`` runs the first three and ``make views-top`` the last. ``make views-probes``
+``make views-check`` runs the first four and ``make views-top`` the last. ``make views-probes``
 then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
 with Metal5 obstructed over the whole die, has all 995 tracks blocked and gives 995 markers. The
 bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin).

@@ -4,6 +4,14 @@ import re
 
 MODES = ("func", "shift")
 CORNERS = ("fast", "typ", "slow")
+NUMBER = r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+
+
+def unread(path, number, line):
+    # a line that no reader takes would leave its row out of the tables without a word, so the
+    # check stops on it
+    print("views: FAIL %s line %d '%s' is not read by this check" % (path, number, line.strip()))
+    raise SystemExit(1)
 
 
 def def_block(path):
@@ -97,45 +105,195 @@ def liberty_view(path, design):
     return signal, supply, delays
 
 
+def liberty_groups(path):
+    # the file as nested groups, each (name, argument, line, attributes, groups). An attribute is
+    # (name, value, line), and a complex one keeps its parentheses in the value.
+    root = ("", "", 0, [], [])
+    stack = [root]
+    lines = open(path).read().split("\n")
+    number = 0
+    while number < len(lines):
+        line = lines[number].strip()
+        number += 1
+        first = number
+        while (line.endswith("\\") or line.startswith("/*") and "*/" not in line) and number < len(lines):
+            line = line.rstrip("\\").rstrip() + " " + lines[number].strip()
+            number += 1
+        if not line or re.fullmatch(r"/\*(?:[^*]|\*(?!/))*\*/", line):
+            continue
+        group = re.fullmatch(r'(\w+)\s*\(\s*"?([^"()]*?)"?\s*\)\s*\{', line)
+        simple = re.fullmatch(r'(\w+)\s*:\s*("[^"]*"|[^";]*?)\s*;', line)
+        complex_ = re.fullmatch(r'(\w+)\s*(\((?:"[^"]*"|[^"();])*\))\s*;', line)
+        if group:
+            stack[-1][4].append((group.group(1), group.group(2), first, [], []))
+            stack.append(stack[-1][4][-1])
+        elif line == "}" and len(stack) > 1:
+            stack.pop()
+        elif simple or complex_:
+            name, value = (simple or complex_).groups()
+            stack[-1][3].append((name, value, first))
+        else:
+            unread(path, first, lines[first - 1])
+    if len(stack) > 1:
+        print("views: FAIL %s line %d opens a group that is never closed" % (path, stack[-1][2]))
+        raise SystemExit(1)
+    return root
+
+
 def liberty_arcs(path, design):
-    # every table of every arc, with its template resolved, so that two views compare by shape
-    text = open(path).read()
-    templates = {name: " ".join(body.split()) for name, body in re.findall(r"lu_table_template\((\w+)\) \{(.*?)\}", text, re.S)}
-    text = text[text.find('cell ("%s")' % design):]
+    # every table of every arc, with its template resolved, so that two views compare by shape. The
+    # templates and the cell are read whole, and a line of a form not known here fails.
+    lines = open(path).read().split("\n")
+
+    def known(group, attributes, groups=""):
+        for name, _, line in group[3]:
+            if not re.fullmatch(attributes, name):
+                unread(path, line, lines[line - 1])
+        for child in group[4]:
+            if not re.fullmatch(groups, child[0]):
+                unread(path, child[2], lines[child[2] - 1])
+
+    libraries = liberty_groups(path)[4]
+    if len(libraries) != 1 or libraries[0][0] != "library":
+        print("views: FAIL %s holds no single library group" % path)
+        raise SystemExit(1)
+    library = libraries[0]
+    templates = {}
+    for group in library[4]:
+        if group[0] == "lu_table_template":
+            known(group, r"variable_\d|index_\d")
+            templates[group[1]] = tuple((name, " ".join(value.split())) for name, value, _ in group[3])
+    cells = [group for group in library[4] if group[0] == "cell" and group[1] == design]
+    if len(cells) != 1:
+        print("views: FAIL %s has no single cell %s" % (path, design))
+        raise SystemExit(1)
+
+    # pins, those of a bus included
+    known(cells[0], r"area|is_macro_cell|timing_model_type", r"pg_pin|pin|bus")
+    pins = []
+    for group in cells[0][4]:
+        if group[0] == "pg_pin":
+            known(group, r"pg_type|voltage_name")
+        elif group[0] == "bus":
+            known(group, r"bus_type|direction|capacitance", r"pin")
+            pins += group[4]
+        else:
+            pins.append(group)
+
     arcs = {}
-    for pin, body in re.findall(r'^\s*pin\("([^"]+)"\) \{\n(.*?)^    \}', text, re.M | re.S):
-        for group in body.split("timing() {")[1:]:
-            related = re.search(r'related_pin : "([^"]+)"', group)
-            kind = re.search(r"timing_type : (\w+)", group).group(1)
-            for table, template, values in re.findall(r"(\w+)\((\w+)\) \{\s*values\((.*?)\);", group, re.S):
-                key = (pin, related.group(1) if related else "", kind, table)
-                arcs[key] = (templates.get(template, template), [float(v) for v in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", values)])
+    for pin in pins:
+        known(pin, r"direction|clock|(rise_|fall_)?capacitance|(rise|fall)_capacitance_range|max_transition|max_capacitance",
+              r"timing")
+        for timing in pin[4]:
+            known(timing, r"related_pin|timing_type|timing_sense|sdf_cond",
+                  r"cell_(rise|fall)|(rise|fall)_(transition|constraint)")
+            attributes = {name: value.strip('"') for name, value, _ in timing[3]}
+            if "timing_type" not in attributes:
+                unread(path, timing[2], lines[timing[2] - 1] + " (no timing_type)")
+
+            # a table holds one values attribute of quoted numbers and nothing else
+            for group in timing[4]:
+                known(group, r"values")
+                table, template, line, contents, _ = group
+                if len(contents) != 1 or (template != "scalar" and template not in templates):
+                    unread(path, line, lines[line - 1])
+                _, values, values_line = contents[0]
+                strings = re.fullmatch(r'\(\s*("[^"]*"(?:\s*,\s*"[^"]*")*)\s*\)', values)
+                numbers = [number.strip() for number in ",".join(re.findall(r'"([^"]*)"', strings.group(1))).split(",")] \
+                    if strings else []
+                if not numbers or not all(re.fullmatch(NUMBER, number) for number in numbers):
+                    unread(path, values_line, lines[values_line - 1])
+                # the views keep early times in groups of their own, told apart by sdf_cond
+                key = (pin[1], attributes.get("related_pin", ""), attributes["timing_type"], attributes.get("sdf_cond", ""), table)
+                if key in arcs:
+                    print("views: FAIL %s line %d repeats an arc that this check has read" % (path, line))
+                    raise SystemExit(1)
+                arcs[key] = (templates.get(template, template), [float(number) for number in numbers])
     return arcs
 
 
 def lef_pin_shapes(path, design):
+    # pins and their rectangles, line by line, with the obstructions left to lef_view
     text = open(path).read()
-    body = re.search(r"^MACRO %s\n(.*?)^END %s" % (design, design), text, re.M | re.S).group(1)
+    macro = re.search(r"^MACRO %s\n(.*?)^END %s" % (design, design), text, re.M | re.S)
+    first = text.count("\n", 0, macro.start(1)) + 1
     shapes = {}
-    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
-        for port in re.findall(r"^    PORT\n(.*?)^    END$", pin, re.M | re.S):
-            for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT .*\n)*)", port):
-                for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects):
-                    shapes.setdefault(name, []).append((layer, tuple(float(v) for v in rect)))
+    pin = layer = None
+    section = "macro"
+    for number, line in enumerate(macro.group(1).split("\n"), first):
+        words = line.split()
+        if not words:
+            continue
+        if section == "macro" and words[0] in ("FOREIGN", "CLASS", "SIZE", "ORIGIN", "SYMMETRY", "SITE") and words[-1] == ";":
+            pass
+        elif section == "macro" and words[0] == "PIN" and len(words) == 2:
+            section, pin = "pin", words[1]
+        elif section == "macro" and words == ["OBS"]:
+            section = "obs"
+        elif section == "obs":
+            section = "macro" if words == ["END"] else "obs"
+        elif section == "pin" and words == ["END", pin]:
+            section = "macro"
+        elif section == "pin" and words[-1] == ";" and (
+                words[0] in ("DIRECTION", "USE", "SHAPE") and len(words) == 3 or words[0].startswith("ANTENNA")):
+            pass
+        elif section == "pin" and words == ["PORT"]:
+            section, layer = "port", None
+        elif section == "port" and len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
+            layer = words[1]
+        elif section == "port" and len(words) == 6 and words[0] == "RECT" and words[5] == ";" and layer \
+                and all(re.fullmatch(NUMBER, word) for word in words[1:5]):
+            shapes.setdefault(pin, []).append((layer, tuple(float(word) for word in words[1:5])))
+        elif section == "port" and words == ["END"]:
+            section = "pin"
+        else:
+            unread(path, number, line)
     return shapes
 
 
+# commands of the delivered constraints that the tables do not draw on
+SDC_OTHERS = ("current_design", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_driving_cell",
+              "set_load", "set_max_delay", "set_false_path")
+
+
 def sdc_budgets(path):
-    text = open(path).read()
-    periods = {clock: float(period) for clock, period in re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
-    cases = {port: value for value, port in re.findall(r"^set_case_analysis (\S+) \[get_ports \{([^}]+)\}\]", text, re.M)}
-    budgets = {}
-    for kind, value, clock, rest, port in re.findall(
-            r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\](.*)\[get_ports \{([^}]+)\}\]$", text, re.M):
-        entry = budgets.setdefault(port, {"direction": "out" if kind == "output" else "in", "clock": clock})
-        for bound in ("max", "min"):
-            if "-" + bound in rest or ("-max" not in rest and "-min" not in rest):
-                entry[bound] = float(value)
+    # commands with their continued lines joined, each one read here or listed in SDC_OTHERS
+    lines = open(path).read().split("\n")
+    commands = []
+    command = ""
+    for number, line in enumerate(lines, 1):
+        if not command:
+            start = number
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+        command += line
+        if command.endswith("\\"):
+            command = command[:-1] + " "
+            continue
+        commands.append((start, " ".join(command.split())))
+        command = ""
+    if command:
+        unread(path, start, lines[start - 1])
+
+    periods, cases, budgets = {}, {}, {}
+    for number, command in commands:
+        clock = re.fullmatch(r"create_clock -name (\S+) -period (%s)(?: \[get_ports \{[^}]+\}\])?" % NUMBER, command)
+        case = re.fullmatch(r"set_case_analysis ([01]) \[get_ports \{([^}]+)\}\]", command)
+        delay = re.fullmatch(r"set_(input|output)_delay (%s) -clock \[get_clocks \{([^}]+)\}\]"
+                             r"((?: -max| -min| -add_delay| -reference_pin \[get_pins \{[^}]+\}\])*) \[get_ports \{([^}]+)\}\]" % NUMBER,
+                             command)
+        if clock:
+            periods[clock.group(1)] = float(clock.group(2))
+        elif case:
+            cases[case.group(2)] = case.group(1)
+        elif delay:
+            kind, value, clock, rest, port = delay.groups()
+            entry = budgets.setdefault(port, {"direction": "out" if kind == "output" else "in", "clock": clock})
+            for bound in ("max", "min"):
+                if "-" + bound in rest or ("-max" not in rest and "-min" not in rest):
+                    entry[bound] = float(value)
+        elif command.split()[0] not in SDC_OTHERS:
+            unread(path, number, lines[number - 1])
     return periods, cases, budgets
 
 
@@ -227,7 +385,7 @@ def print_arcs(views, design, recovery):
         for mode in MODES:
             largest = []
             for corner in reversed(CORNERS):
-                values = [v for (arc_pin, related, kind, _), (_, table) in arcs[mode, corner].items()
+                values = [v for (arc_pin, related, kind, *_), (_, table) in arcs[mode, corner].items()
                           if arc_pin == pin and related == clock and kind.startswith(("setup", "recovery")) for v in table]
                 largest.append("%s %s" % (corner, "%.3f" % max(values) if values else "-"))
             print("views: recovery %s to %s, %s: %s ns" % (pin, clock, mode, " ".join(largest)))
