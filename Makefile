@@ -105,8 +105,9 @@ VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) cons
 # the technology LEF as the flow settings name it, from the rules stage's report
 TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
 RECOVERY_ARCS := rst_n:clk ring_rst_n:ring_clk
-CHECK_VIEWS = python3 flow/check_views.py $(VIEWS_DIR) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
+check_views = python3 flow/check_views.py $(1) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
 	--recovery $(RECOVERY_ARCS)
+CHECK_VIEWS = $(call check_views,$(VIEWS_DIR))
 # the router's design rule check of a wire on every reserved track over the abstract
 ABSTRACT_PROBE = $(FLOW_ENV) $(PNR) flow/abstract_probe.tcl
 
@@ -149,8 +150,13 @@ views-top: $(TOP_DIR)/$(DESIGN)_top.v flow/top_read.tcl
 	done; done; exit $$status
 
 # the checks on bad inputs, which each must fail: the abstract with Metal5 obstructed over the whole
-# die, and the bare top with one pin taken out of the abstract (BAD_PIN)
+# die, the bare top with one pin taken out of the abstract (BAD_PIN), and a copy of the views whose
+# ALTERED_VIEW gives ring_clk's minimum period as a simple attribute, which the check does not read
 BAD_PIN ?= rec_valid
+ALTERED_VIEW ?= $(DESIGN)_func_slow.lib
+ALTERED_DIR := $(VIEWS_CHECK)/altered
+ALTER_VIEW = s/(related_pin : "ring_clk";\n\s*timing_type : minimum_period;\n\s*rise_constraint\(scalar\) \{\n\s*)values\(("[^"]*")\);/$$1values : $$2;/ \
+	or die "views-probe: FAIL, $(ALTERED_VIEW) has no minimum period arc of ring_clk to alter\n"
 views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top.v flow/check_views.py \
 		flow/abstract_probe.tcl flow/reserved_wires.tcl flow/top_read.tcl
 	$(CHECK_VIEWS) --abstract $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef > $(VIEWS_CHECK)/whole_layers.txt; \
@@ -167,7 +173,13 @@ views-probes: $(VIEWS_CHECK)/$(DESIGN)_whole_layers.lef $(TOP_DIR)/$(DESIGN)_top
 		> $(LOGS)/top_without_$(BAD_PIN).log 2>&1; status=$$?; grep -h "^top:" $(LOGS)/top_without_$(BAD_PIN).log; \
 		test $$status -ne 0 && grep -q "^top: FAIL .*$(BAD_PIN)" $(LOGS)/top_without_$(BAD_PIN).log \
 		|| { echo "views-probe: FAIL, the top read passed an abstract without $(BAD_PIN) (exit $$status)"; exit 1; }
-	@echo "views-probe: PASS, the view check and the router failed the whole-die Metal5 obstruction, and the top read failed without $(BAD_PIN)"
+	rm -rf $(ALTERED_DIR) && mkdir -p $(ALTERED_DIR) && cp $(VIEW_FILES) $(ALTERED_DIR)
+	perl -0777 -pi -e '$(ALTER_VIEW)' $(ALTERED_DIR)/$(ALTERED_VIEW)
+	$(call check_views,$(ALTERED_DIR)) > $(VIEWS_CHECK)/altered_view.txt; \
+		status=$$?; grep -h "^views: FAIL" $(VIEWS_CHECK)/altered_view.txt; \
+		test $$status -eq 1 && grep -q "^views: FAIL .*/$(ALTERED_VIEW) line [0-9]* 'values : .*' is not read" $(VIEWS_CHECK)/altered_view.txt \
+		|| { echo "views-probe: FAIL, the check passed $(ALTERED_VIEW) with an unread values line (exit $$status)"; exit 1; }
+	@echo "views-probe: PASS, the view check and the router failed the whole-die Metal5 obstruction, the top read failed without $(BAD_PIN), and the view check failed an unread line of $(ALTERED_VIEW)"
 
 # a picture of the layout; the first argument names the log, the second sets the picture's inputs
 define image

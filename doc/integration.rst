@@ -580,6 +580,8 @@ Checks
 ``make views-check`` runs the first four and ``make views-top`` the last. ``make views-probes``
 then runs the checks on bad inputs, which they must fail. The abstract as the router writes it,
 with Metal5 obstructed over the whole die, has all 995 tracks blocked and gives 995 markers. The
-bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin).
+bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin). A copy of the
+views whose ``otranto_func_slow.lib`` gives the ``ring_clk`` minimum period as
+``values : "4.94315";`` fails on that line (``ALTERED_VIEW`` names another timing view).
 
 .. [#rc] Rests on the single extraction of the routed block's wires (see Parasitics).
