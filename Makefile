@@ -88,8 +88,12 @@ $(OUT)/8_final.odb: flow/final.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_
 
 SRAM_MASTERS := $(foreach size,$(MACRO_SIZES),RM_IHPSG13_1P_$(size)_c2_bm_bist)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+# the technology and cell LEFs as the flow settings name them, from the rules stage's report
+TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
+CELL_LEF = $(shell sed -n 's/^cells //p' $(RULES)/rules.rpt 2>/dev/null)
 $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
-	$(PYTHON) flow/gds.py $(OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) > $(LOGS)/gds.log 2>&1 \
+	$(PYTHON) flow/gds.py $(OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+		> $(LOGS)/gds.log 2>&1 \
 		|| { tail -25 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 
@@ -102,8 +106,6 @@ CORNERS := slow typ fast
 TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(TIMING_VIEWS)
 VIEW_INPUTS := flow/views.tcl $(COMMON_TCL) $(OUT)/8_final.odb $(SDC_FILES) constraints/$(DESIGN)_shift.sdc
-# the technology LEF as the flow settings name it, from the rules stage's report
-TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
 RECOVERY_ARCS := rst_n:clk ring_rst_n:ring_clk
 check_views = python3 flow/check_views.py $(1) $(OUT)/final.def $(DESIGN) $(RULES)/reserved_tracks.tcl $(TECH_LEF) \
 	--recovery $(RECOVERY_ARCS)

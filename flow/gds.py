@@ -1,20 +1,23 @@
+import argparse
 import os
 import sys
 
 import klayout.db as db
 
-def_path, gds_path, top = sys.argv[1:4]
-masters = sys.argv[4:]
+parser = argparse.ArgumentParser()
+parser.add_argument("def_path")
+parser.add_argument("gds_path")
+parser.add_argument("top")
+parser.add_argument("masters", nargs="*")
+parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--cell-lef", required=True)
+args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 ref = os.path.join(kit, "libs.ref")
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-cell_lefs = [
-    os.path.join(platform, "sg13g2_tech.lef"),
-    os.path.join(platform, "sg13g2_stdcell.lef"),
-]
+cell_lefs = [args.tech_lef, args.cell_lef]
 cell_gds = [os.path.join(ref, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
-for master in masters:
+for master in args.masters:
     cell_lefs.append(os.path.join(ref, "sg13g2_sram", "lef", master + ".lef"))
     cell_gds.append(os.path.join(ref, "sg13g2_sram", "gds", master + ".gds"))
 for path in cell_lefs + cell_gds:
@@ -34,10 +37,10 @@ config.produce_lef_pins = True
 config.produce_lef_labels = True
 
 layout = db.Layout()
-layout.read(def_path, options)
+layout.read(args.def_path, options)
 tops = layout.top_cells()
-if len(tops) != 1 or tops[0].name != top:
-    sys.exit("gds: expected one top cell {}, found {}".format(top, [cell.name for cell in tops]))
+if len(tops) != 1 or tops[0].name != args.top:
+    sys.exit("gds: expected one top cell {}, found {}".format(args.top, [cell.name for cell in tops]))
 
 # every placed master must come from its layout, never from a LEF abstract
 missing = set()
@@ -48,5 +51,5 @@ for index in layout.top_cell().each_child_cell():
 if missing:
     sys.exit("gds: no layout for {}".format(", ".join(sorted(missing)[:20])))
 
-layout.write(gds_path)
-print(f"gds: {gds_path} written, {layout.cells()} cells")
+layout.write(args.gds_path)
+print(f"gds: {args.gds_path} written, {layout.cells()} cells")
