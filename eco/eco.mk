@@ -46,7 +46,8 @@ $(ECO_OUT)/8_final.odb: eco/eco.tcl flow/routed.tcl flow/clock_source.tcl $(HOOK
 	@grep -h "^eco:" $(ECO_OUT)/logs/eco.log
 
 $(ECO_OUT)/final.gds: flow/gds.py $(ECO_OUT)/8_final.odb
-	$(PYTHON) flow/gds.py $(ECO_OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) > $(ECO_OUT)/logs/gds.log 2>&1 \
+	$(PYTHON) flow/gds.py $(ECO_OUT)/final.def $@ $(DESIGN) $(SRAM_MASTERS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+		> $(ECO_OUT)/logs/gds.log 2>&1 \
 		|| { tail -25 $(ECO_OUT)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO_OUT)/logs/gds.log
 
