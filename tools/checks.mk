@@ -72,7 +72,7 @@ clock-tree: scripts/clock_tree.tcl flow/settings.tcl
 # the end-flag proof's two input assumptions on every lane, through every case of the testbench
 BENCH_CASES := $(shell python3 -c "import json;print(' '.join(a.split('=',1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 INPUT_OUT := $(BUILD)/lane_inputs
-INPUT_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 4 --build-threads 4 --cache $(INPUT_OUT)/cache \
+INPUT_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $(INPUT_OUT)/cache \
 	--top otranto_tb -Itb tb/otranto_tb.sv $(SYNTH_RTL) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) formal/lane_input_check.sv
 
 .PHONY: lane-inputs
