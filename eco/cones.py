@@ -143,76 +143,113 @@ class Logic:
         return value
 
 
+# the kit's Liberty limit on every output
+MAX_FANOUT = 8
+
+
 def main():
     netlist, routed_netlist, liberty, changed_path, output = sys.argv[1:6]
     functions = cell_functions(liberty)
     ports, cells = read_netlist(netlist)
     patched = Logic(ports, cells, functions)
-    routed = Logic(*read_netlist(routed_netlist), functions)
+    routed_ports, routed_cells = read_netlist(routed_netlist)
+    routed = Logic(routed_ports, routed_cells, functions)
+    fanout = {}
+    for master, connections in routed_cells.values():
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS:
+                fanout[net_name(net)] = fanout.get(net_name(net), 0) + 1
+    for port, direction in routed_ports.items():
+        if direction == "output":
+            fanout[port] = fanout.get(port, 0) + 1
     by_support = {}
     for net in routed.driver:
         support = routed.support(net)
-        if support and routed.leaf(net) is None:
+        if support:
             by_support.setdefault(support, []).append(net)
 
-    # a routed net with the same truth table on the same inputs
-    def existing(net):
+    # routed nets with the same truth table on the same inputs, the least loaded first
+    def candidates(net):
         support = patched.support(net)
-        if not support or patched.leaf(net) is not None:
-            return None
+        if not support:
+            return []
         order = tuple(sorted(support))
         wanted = patched.table(net, order)
-        for candidate in sorted(by_support.get(support, [])):
-            if routed.table(candidate, order) == wanted:
-                return candidate
-        return None
+        found = [other for other in by_support.get(support, []) if routed.table(other, order) == wanted]
+        return sorted(found, key=lambda other: (fanout.get(other, 0), other))
+
     changed = [line.strip() for line in open(changed_path) if line.strip()]
     if not changed:
         sys.exit("cones: no changed register in %s" % changed_path)
+    targets = []
+    for register in changed:
+        if register not in cells:
+            sys.exit("cones: changed register %s is not in %s" % (register, netlist))
+        connections = cells[register][1]
+        if "D" not in connections:
+            sys.exit("cones: changed register %s has no D pin" % register)
+        targets.append((register, net_name(connections["D"])))
 
     driver = patched.driver
 
-    # trace
-    cone = []
-    inside = set()
-    boundary = {}
-
-    def trace(net):
-        net = net_name(net)
+    def trace(net, banned, cone, inside, boundary):
         if net in inside or net in boundary:
             return
         if net not in driver:
             sys.exit("cones: net %s has no driver" % net)
         name, pin = driver[net]
-        if name == "port":
-            boundary[net] = ("port", pin, "")
-            return
-        match = existing(net)
-        if match is not None:
-            boundary[net] = ("net", match, "")
-            return
-        master, connections = cells[name]
-        if SEQUENTIAL.match(master):
-            boundary[net] = ("pin", name, pin)
-            return
+        leaf = patched.leaf(net) is not None
+        if net not in banned or leaf:
+            found = candidates(net)
+            if found:
+                boundary[net] = found
+                return
+            if leaf:
+                boundary[net] = [("port", pin) if name == "port" else ("pin", name, pin)]
+                return
         inside.add(net)
-        for input_pin, input_net in connections.items():
+        for input_pin, input_net in cells[name][1].items():
             if input_pin in OUTPUT_PINS:
                 continue
             if "{" in input_net or "'" in input_net:
                 sys.exit("cones: cell %s pin %s has a bus or constant connection" % (name, input_pin))
-            trace(input_net)
+            trace(net_name(input_net), banned, cone, inside, boundary)
         cone.append(name)
 
-    targets = []
-    for register in changed:
-        if register not in cells:
-            sys.exit("cones: changed register %s is not in %s" % (register, netlist))
-        master, connections = cells[register]
-        if "D" not in connections:
-            sys.exit("cones: changed register %s has no D pin" % register)
-        trace(connections["D"])
-        targets.append((register, net_name(connections["D"])))
+    # a routed net serves only while its loads stay within the fanout limit; a net that has no
+    # such copy is built anew from its inputs
+    banned = set()
+    while True:
+        cone, inside, boundary = [], set(), {}
+        for register, net in targets:
+            trace(net, banned, cone, inside, boundary)
+        loads = {}
+        for name in cone:
+            for pin, net in cells[name][1].items():
+                if pin not in OUTPUT_PINS:
+                    loads[net_name(net)] = loads.get(net_name(net), 0) + 1
+        for register, net in targets:
+            loads[net] = loads.get(net, 0) + 1
+        used = {}
+        chosen = {}
+        crowded = []
+        for net in sorted(boundary, key=lambda net: (-loads.get(net, 0), net)):
+            options = boundary[net]
+            if isinstance(options[0], tuple):
+                chosen[net] = options[0]
+                continue
+            room = [other for other in options
+                    if fanout.get(other, 0) + used.get(other, 0) + loads.get(net, 0) <= MAX_FANOUT]
+            if not room and patched.leaf(net) is None:
+                banned.add(net)
+                continue
+            pick = min(room or options, key=lambda other: (fanout.get(other, 0) + used.get(other, 0), other))
+            if not room:
+                crowded.append(pick)
+            used[pick] = used.get(pick, 0) + loads.get(net, 0)
+            chosen[net] = ("net", pick)
+        if len(chosen) == len(boundary):
+            break
 
     # new nets inside the cone are numbered, boundary nets are named by their driver
     numbers = {}
@@ -224,12 +261,8 @@ def main():
     def reference(net):
         if net in numbers:
             return "{new %d}" % numbers[net]
-        kind, first, second = boundary[net]
-        if kind == "port":
-            return "{port {%s}}" % first
-        if kind == "net":
-            return "{net {%s}}" % first
-        return "{pin {%s} %s}" % (first, second)
+        kind, *names = chosen[net]
+        return "{%s %s}" % (kind, " ".join("{%s}" % name for name in names))
 
     with open(output, "w") as file:
         file.write("# written by eco/cones.py from %s\n" % netlist)
@@ -242,9 +275,10 @@ def main():
             pins = " ".join("{%s %s}" % (pin, reference(net_name(net))) for pin, net in sorted(connections.items()))
             file.write("  {{%s} %s {%s}}\n" % (name, master, pins))
         file.write("}\n")
-    reused = sum(1 for kind, _, _ in boundary.values() if kind == "net")
-    print("cones: %d changed registers, %d cells, %d new nets, %d cone inputs of which %d nets of the routed netlist" % (
-        len(targets), len(cone), len(numbers), len(boundary), reused))
+    print("cones: %d changed registers, %d cells, %d new nets, %d routed nets as inputs" % (
+        len(targets), len(cone), len(numbers), len(set(chosen.values()))))
+    for net in sorted(set(crowded)):
+        print("cones: %s has %d loads with the cones, over the limit of %d" % (net, fanout.get(net, 0) + used[net], MAX_FANOUT))
 
 
 main()

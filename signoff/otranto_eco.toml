@@ -40,10 +40,10 @@ except = [
 ]
 reason = "the ECO removes the gates of the changed registers' old cones that nothing reads any more"
 
-# the cones hold 34 cells that the start database lacks
+# the cones hold 36 cells that the start database lacks
 [[goal]]
 figure = "cells_added"
-max = 68
+max = 72
 
 [[goal]]
 figure = "cells_moved"
