@@ -8,7 +8,8 @@ ECO_ENV      = LANES=$(LANES) THREADS=$(THREADS) OUT=$(ECO_OUT) RULES=$(RULES) U
 # the make call for a target of the block on the ECO's layout and sources
 ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) RTL="$(ECO_RTL)"
 
-.PHONY: eco eco-sources eco-own-checks eco-views eco-antenna-strict
+.PHONY: eco eco-sources eco-own-checks eco-compliance eco-reserved-probe eco-checks eco-equivalence eco-views \
+	eco-antenna-strict
 
 # rules for the ECO's files stand only in the make call of the base build, since a call with
 # OUT at the ECO's folder would find them again under the base rules' names
@@ -53,11 +54,22 @@ $(ECO_OUT)/final.gds: flow/gds.py $(ECO_OUT)/8_final.odb
 
 # the own checks of the ECO's layout, as for the base
 eco-own-checks: eco
-	scripts/listed_miss.sh eco-compliance $(ECO_MAKE) compliance
-	scripts/listed_miss.sh eco-reserved-probe $(ECO_MAKE) reserved-probe
-	scripts/listed_miss.sh eco-checks $(MAKE) checks RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/8_final.odb \
-		CHECK_OUT=$(BUILD)/checks_eco CLOCK_WIRES=extract
-	scripts/listed_miss.sh eco-equivalence $(ECO_MAKE) equivalence EQ_NETLIST=$(ECO_OUT)/final.v
+	scripts/listed_miss.sh eco-compliance $(MAKE) eco-compliance
+	scripts/listed_miss.sh eco-reserved-probe $(MAKE) eco-reserved-probe
+	scripts/listed_miss.sh eco-checks $(MAKE) eco-checks
+	scripts/listed_miss.sh eco-equivalence $(MAKE) eco-equivalence
+
+eco-compliance: eco
+	$(ECO_MAKE) compliance
+
+eco-reserved-probe: eco
+	$(ECO_MAKE) reserved-probe
+
+eco-checks: eco
+	$(MAKE) checks RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/8_final.odb CHECK_OUT=$(BUILD)/checks_eco CLOCK_WIRES=extract
+
+eco-equivalence: eco
+	$(ECO_MAKE) equivalence EQ_NETLIST=$(ECO_OUT)/final.v
 
 # the ECO keeps the pins and the outline, so its abstract must equal release 1.1's
 eco-views: eco $(VIEWS_DIR)/$(DESIGN).lef
