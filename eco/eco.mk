@@ -3,7 +3,7 @@ ECO_OUT     := $(BUILD)/$(DESIGN)_eco
 ECO_SRC     := $(ECO_OUT)/src
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CASES   ?=
+ECO_CASES   ?= status_flags status_meet
 ECO_ENV      = LANES=$(LANES) THREADS=$(THREADS) OUT=$(ECO_OUT) RULES=$(RULES) UTILIZATION=$(UTILIZATION) $(PNR_HOOKS)
 # the make call for a target of the block on the ECO's layout and sources
 ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) RTL="$(ECO_RTL)"
