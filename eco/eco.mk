@@ -8,7 +8,7 @@ ECO_ENV      = LANES=$(LANES) THREADS=$(THREADS) OUT=$(ECO_OUT) RULES=$(RULES) U
 # the make call for a target of the block on the ECO's layout and sources
 ECO_MAKE     = $(MAKE) OUT=$(ECO_OUT) RTL="$(ECO_RTL)"
 
-.PHONY: eco eco-sources eco-model-test eco-own-checks eco-views eco-antenna-strict
+.PHONY: eco eco-sources eco-model-test eco-bench eco-own-checks eco-views eco-antenna-strict
 
 # rules for the ECO's files stand only in the make call of the base build, since a call with
 # OUT at the ECO's folder would find them again under the base rules' names
@@ -32,6 +32,10 @@ $(ECO_OUT)/design.json: $(ECO_PATCHES) eco/design.py design.json $(RTL) $(wildca
 # the patched model's unit tests, in the copy
 eco-model-test: $(ECO_OUT)/design.json
 	python3 -m pytest $(ECO_SRC)/model -q -p no:cacheprovider
+
+# every case of the testbench on the patched RTL, as sign-off runs them
+eco-bench: $(ECO_OUT)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml -D root=$(BUILD) --only design,bench --out $(BUILD)/signoff/eco-bench -j 1
 
 # the patched RTL through release 1.1's synthesis script
 $(ECO_OUT)/synth/$(DESIGN).v: $(ECO_OUT)/design.json tools/synth.tcl $(SYNTH_SDC) constraints/$(DESIGN)_common.sdc
