@@ -409,10 +409,11 @@ signoff: own-checks views antenna-probe eco-own-checks eco-views
 
 # continuous integration: model tests, the mixer's unit test, the lane turnaround test with each
 # mixer and the enable toggle test on the whole block, the testbench alone and one run at a time so
-# that its run time is measured on a quiet machine, coverage and mutants beside the flow to the
-# routed GDS, the floorplan and scan targets on the placed design, the own checks, the end-flag
-# proof with its two input properties checked through the testbench's cases, and early sign-off on
-# the placed DEF
+# that its run time is measured on a quiet machine, then the ECO's model tests and testbench on the
+# patched sources, coverage and mutants beside the flow to the routed GDS, the floorplan and scan
+# targets on the placed design, the own checks, the ECO stage with its compliance and equivalence
+# checks, the end-flag proof with its two input properties checked through the testbench's cases,
+# and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -422,6 +423,8 @@ ci:
 	$(MAKE) enable-toggle
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
+	$(MAKE) eco-model-test
+	$(MAKE) eco-bench
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
 		function=$$!; \
 		$(MAKE) gds views; flow=$$?; \
@@ -430,6 +433,9 @@ ci:
 		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	$(MAKE) own-checks
+	$(MAKE) eco
+	scripts/listed_miss.sh eco-compliance $(MAKE) eco-compliance
+	scripts/listed_miss.sh eco-equivalence $(MAKE) eco-equivalence
 	$(MAKE) antenna-probe
 	$(MAKE) proof
 	$(MAKE) lane-inputs
