@@ -142,6 +142,7 @@ Not checked
 * The synchronizers resolve without metastability in simulation. A late or early resolution moves
   a write by one cycle, within the margin of five.
 * Resets between a disable and its re-enable, and ``LANES`` other than 4, were not run.
-* ``make lane-inputs`` passes no time scale to the simulator, so there the testbench's ``clk`` runs
-  at 8 ns and ``ring_clk`` at exactly five of its periods (the workload case reports a sample rate
-  of 7,812.5 kS/s). Its cases see the crossing at one phase each.
+* ``make lane-inputs`` passed no time scale to the simulator, so there the testbench's ``clk`` ran
+  at 8 ns and ``ring_clk`` at exactly five of its periods (the workload case reported a sample rate
+  of 7,812.5 kS/s), and its cases saw the crossing at one phase each. From commit ``84e6e51`` it runs
+  in picosecond steps, and it still passes with 16 cycles the shortest spacing in every case.
