@@ -16,3 +16,20 @@ otranto,setup_slack_ns,0.207368
 otranto,synth_cells,117974
 otranto,timed_endpoints,85764
 otranto,wire_length_um,5.83803e+06
+otranto-eco,bench_concurrent_bursts,4
+otranto-eco,bench_cycles,1.7471e+06
+otranto-eco,bench_reacquire_cycles,520
+otranto-eco,bench_sample_rate_ksps,7968.9
+otranto-eco,cell_area_um2,1.97589e+06
+otranto-eco,core_area_um2,4.18545e+06
+otranto-eco,die_area_um2,4.27641e+06
+otranto-eco,excepted_endpoints,29060
+otranto-eco,exceptions,10
+otranto-eco,hold_slack_ns,0.132669
+otranto-eco,max_delays_ns,7.843
+otranto-eco,period_ns,7.843
+otranto-eco,power_mw,79.6533
+otranto-eco,setup_slack_ns,0.207368
+otranto-eco,synth_cells,118018
+otranto-eco,timed_endpoints,85764
+otranto-eco,wire_length_um,5.84949e+06
