@@ -313,3 +313,37 @@ reserved-track probe with the wires one track over ran only in run 06.
    * - DR-9
      - four-state power-up simulation, RTL and routed netlist
      - no control output unknown over 98,789 ``clk`` edges, with the ring silent for one frame
+
+The rows of release 1.2's ECO were run in run 21 (commit ``5fb25f7``) on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Item
+     - Run
+     - Result
+   * - DR-18
+     - sign-off bench on the patched RTL and testbench
+     - the nine runs of release 1.1 pass unchanged, and ``status_flags`` reads ``REVISION`` as 1
+       and ``ID`` unchanged
+   * - DR-19
+     - ``signoff validate`` on ``otranto.toml``, ``otranto_eco.toml`` and ``otranto_extra.toml``;
+       ``make signoff`` on a fresh clone
+     - all three valid; release 1.1's sign-off figures equal those of run 19
+   * - DR-20
+     - compliance check, reserved-track probe and clock check with extracted wires on the ECO's
+       layout
+     - no clock wire below Metal4 on the 473 clock nets above the leaves, no shape on a reserved
+       track, no marker with a wire on each of the 995 tracks; ``clk`` insertion 2.636 ns and skew
+       0.201 ns at the slow corner
+   * - DR-21
+     - the netlists' sweep, equivalence of the ECO's routed netlist to the patched RTL, and
+       ``[frozen]``
+     - five changed registers, ``read_value[0]`` among them; equivalence proved; 36 cells added
+       against the goal of at most 72, 17 removed, none moved
+   * - DR-22
+     - the sign-off command's antenna, routing and slack checks, and the stricter antenna check of
+       the ECO's GDS
+     - no antenna violation, no router violation, setup +0.207 ns and hold +0.133 ns; the stricter
+       antenna check finds 0 markers in the ECO's GDS

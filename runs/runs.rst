@@ -210,3 +210,23 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - 0
      - 0
      - 1.98
+   * - :doc:`20 <20_enable_toggle>`
+     - 1fafce0
+     - 4
+     - enable toggle test on the whole block, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`21 <21_release_1_2_eco>`
+     - 5fb25f7
+     - 4
+     - ECO on release 1.1's routed database, GDS, full sign-off, release 1.2
+     - +0.207
+     - 0
+     - +0.133 (fast)
+     - 0
+     - 0
+     - 1.98
