@@ -335,7 +335,7 @@ The rows of release 1.2's ECO were run in run 21 (commit ``5fb25f7``) on the ECO
      - compliance check, reserved-track probe and clock check with extracted wires on the ECO's
        layout
      - no clock wire below Metal4 on the 473 clock nets above the leaves, no shape on a reserved
-       track, no marker with a wire on each of the 995 tracks; ``clk`` insertion 2.636 ns and skew
+       track, no marker with a wire on each of the 995 tracks; ``clk`` insertion 2.635 ns and skew
        0.201 ns at the slow corner
    * - DR-21
      - the netlists' sweep, equivalence of the ECO's routed netlist to the patched RTL, and

@@ -22,8 +22,8 @@ abstract is byte for byte release 1.1's, and its timing views and constraints pa
 and probes. Their arcs move by a few picoseconds where rerouted nets pass, and the constraints
 take other registers of the same arrival as clock references. ``ring_clk``'s minimum period is
 4.942 ns in ``func`` and 4.574 ns in ``shift`` at the slow corner, and the largest recovery of
-``rst_n`` before ``clk`` in ``shift`` at the slow corner 4.052 ns, 24 ps over release 1.1's. On the
-ECO's layout the clock check gives ``clk`` insertion and skew of 2.636 and 0.201 ns at the slow
+``rst_n`` before ``clk`` in ``shift`` at the slow corner 4.053 ns, 25 ps over release 1.1's. On the
+ECO's layout the clock check gives ``clk`` insertion and skew of 2.635 and 0.201 ns at the slow
 corner, 1.711 and 0.134 ns at typ and 1.183 and 0.103 ns at fast, and ``ring_clk`` 0.927 and 0.011,
 0.614 and 0.008, and 0.433 and 0.006 ns. The tables below give release 1.1's figures.
 

@@ -153,7 +153,7 @@ among them::
      - +0.133 ns
    * - ``clk`` insertion and skew, slow corner, extracted wires (clock check)
      - 2.635 and 0.201 ns
-     - 2.636 and 0.201 ns
+     - 2.635 and 0.201 ns
    * - port skew, clock slew
      - 0.077 ns, 59.3 ps
      - 0.078 ns, 60.2 ps
@@ -179,15 +179,15 @@ counted a survivor here, where the command reports no proof of it; the same muta
 output of release 1.1's RTL, and the ECO changes only ``ring_registers``. No mutant of either draw
 fell in the ECO's lines, so the bad copies below stand in for them.
 
-The own checks on the ECO's layout (``make eco-own-checks``) passed: compliance with 0 clock wires
-below Metal4 on the 473 clock nets above the leaves, 0 of 48,109 shapes on reserved tracks, 0
-padding faults, no unrouted net; the reserved-track probe with 995 wires and no marker; 14 scan
-chains; the power-up simulations on the RTL and the routed netlist; the clock check with extracted
-wires at all three corners; and the equivalence of the routed netlist to the patched RTL. Of the
-existing nets 113 had their wires changed, one of them a leaf clock net
-(``clknet_leaf_95_u_chan__00097_``), which compliance allows below Metal4 at its pins, and 34 nets
-are new (a comparison of the two DEFs' net sections, run once and not kept). ``make eco-views``
-wrote the views from the ECO's database, and its abstract equals release 1.1's byte for byte.
+The own checks on the ECO's layout (``make eco-own-checks``, in the fresh clone's ``make signoff``)
+passed: compliance with 0 clock wires below Metal4 on the 473 clock nets above the leaves, 0 of
+48,150 shapes on reserved tracks, 0 padding faults, no unrouted net; the reserved-track probe with
+995 wires and no marker; 14 scan chains; the power-up simulations on the RTL and the routed netlist;
+the clock check with extracted wires at all three corners; and the equivalence of the routed netlist
+to the patched RTL. Of the existing nets 106 had their wires changed, one of them a leaf clock net
+(``clknet_leaf_95_u_chan__00097_``), to which the clock-layer hold does not apply, and 36 nets are
+new (a comparison of the two DEFs' net sections, not kept). ``make eco-views`` wrote the views from
+the ECO's database, and its abstract equals release 1.1's byte for byte.
 
 The bench on the patched sources runs the nine runs of release 1.1 unchanged and the two new ones
 (44 s in all in ``make eco-bench``, against the aim of 40 s). Each new run failed on at least one of
