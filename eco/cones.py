@@ -68,6 +68,8 @@ def cell_functions(liberty):
             function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin.group(2))
             if function:
                 expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                # a constant 1 stands for every row of the table
+                expression = re.sub(r"\b1\b", "(-1)", expression)
                 functions[(cell.group(1), pin.group(1))] = compile(expression, cell.group(1), "eval")
     return functions
 
