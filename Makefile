@@ -88,8 +88,6 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF = $(shell sed -n 's/^technology //p' $(RULES)/rules.rpt 2>/dev/null)
 CELL_LEF = $(shell sed -n 's/^cells //p' $(RULES)/rules.rpt 2>/dev/null)
 
-# a make call on another build's layout (the ECO's) reads its database and GDS as they are
-ifeq ($(OUT),$(BUILD)/$(DESIGN))
 $(OUT)/8_final.odb: flow/final.tcl flow/routed.tcl flow/clock_source.tcl $(HOOK_FILES) $(COMMON_TCL) $(OUT)/7_route.odb $(SDC_FILES)
 	$(call stage,flow/final.tcl,8_final,final)
 	@cat $(REPORTS)/final.rpt
@@ -99,7 +97,6 @@ $(OUT)/final.gds: flow/gds.py $(OUT)/8_final.odb
 		> $(LOGS)/gds.log 2>&1 \
 		|| { tail -25 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
-endif
 
 # hand-off views, each from a session of its own: the abstract, the constraints of each mode with the
 # clock arrivals resolved, and a timing view of each mode at each corner
@@ -389,31 +386,24 @@ band-margin-check:
 		elif test "$$overflow" = 0; then echo "band-margin: PASS, band fill $(BAND_MARGIN_FILL), overflow 0 tracks"; \
 		else echo "band-margin: FAIL, band fill $(BAND_MARGIN_FILL), overflow $$overflow tracks"; exit 1; fi
 
-# sign-off: release 1.1's block from its sources to GDS and the ECO on it, the own checks of both
-# layouts, then the sign-off command on each configuration, with the stricter antenna reading of
-# both GDS files beside it
-SIGNOFF_ECO := signoff run signoff/$(DESIGN)_eco.toml
+# sign-off: the block from its sources to GDS, its own checks and views, then the sign-off command,
+# with the stricter antenna reading of the GDS beside it
 .PHONY: signoff
-signoff: own-checks views antenna-probe eco-own-checks eco-views
-	( status=0; \
-		scripts/listed_miss.sh antenna-strict $(MAKE) antenna-strict || status=1; \
-		scripts/listed_miss.sh eco-antenna-strict $(MAKE) eco-antenna-strict || status=1; \
-		exit $$status ) > $(BUILD)/antenna-strict.log 2>&1 & \
+signoff: own-checks views antenna-probe
+	( scripts/listed_miss.sh antenna-strict $(MAKE) antenna-strict ) > $(BUILD)/antenna-strict.log 2>&1 & \
 		antenna=$$!; \
-		$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS); base=$$?; \
-		$(SIGNOFF_ECO) --out $(BUILD)/signoff/$(DESIGN)-eco -j $(THREADS); eco=$$?; \
+		$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS); block=$$?; \
 		wait $$antenna; antenna_status=$$?; \
 		cat $(BUILD)/antenna-strict.log; \
-		echo "signoff: release 1.1 exit $$base, ECO exit $$eco, stricter antenna readings exit $$antenna_status"; \
-		test $$base -eq 0 && test $$eco -eq 0 && test $$antenna_status -eq 0
+		echo "signoff: sign-off command exit $$block, stricter antenna reading exit $$antenna_status"; \
+		test $$block -eq 0 && test $$antenna_status -eq 0
 
 # continuous integration: model tests, the mixer's unit test, the lane turnaround test with each
 # mixer and the enable toggle test on the whole block, the testbench alone and one run at a time so
-# that its run time is measured on a quiet machine, then the ECO's model tests and testbench on the
-# patched sources, coverage and mutants beside the flow to the routed GDS, the floorplan and scan
-# targets on the placed design, the own checks, the ECO stage with its compliance and equivalence
-# checks, the end-flag proof with its two input properties checked through the testbench's cases,
-# and early sign-off on the placed DEF
+# that its run time is measured on a quiet machine, coverage and mutants beside the flow to the
+# routed GDS, the floorplan and scan targets on the placed design, the own checks, the end-flag
+# proof with its two input properties checked through the testbench's cases, and early sign-off on
+# the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -423,8 +413,6 @@ ci:
 	$(MAKE) enable-toggle
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
-	$(MAKE) eco-model-test
-	$(MAKE) eco-bench
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
 		function=$$!; \
 		$(MAKE) gds views; flow=$$?; \
@@ -433,12 +421,8 @@ ci:
 		test $$flow -eq 0 && test $$checks -eq 0
 	scripts/listed_miss.sh targets $(MAKE) check-floorplan
 	$(MAKE) own-checks
-	$(MAKE) eco
-	scripts/listed_miss.sh eco-compliance $(MAKE) eco-compliance
-	scripts/listed_miss.sh eco-equivalence $(MAKE) eco-equivalence
 	$(MAKE) antenna-probe
 	$(MAKE) proof
 	$(MAKE) lane-inputs
 	$(SIGNOFF) --early $(OUT)/4_place.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
-include eco/eco.mk

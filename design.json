@@ -80,7 +80,9 @@
       "+case=workload",
       "+case=replay",
       "+case=bitsync",
-      "+case=collide"
+      "+case=collide",
+      "+case=status_flags",
+      "+case=status_meet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -548,7 +548,7 @@ class Scheduler:
         self.lanes = lanes
         self.capture = capture
         self.table = []
-        self.table_overflow = False
+        self.overflows = 0
         self.notes = []
         self.passed = []
 
@@ -568,7 +568,7 @@ class Scheduler:
 
     def add(self, m, state):
         if len(self.table) >= TABLE_ENTRIES:
-            self.table_overflow = True
+            self.overflows += 1
             return None
         entry = {"bin": m, "state": state}
         self.table.append(entry)
@@ -629,6 +629,38 @@ class Scheduler:
         return f8 if best is None else best["F8"]
 
 
+# status flags and identification
+
+ID_BASE = 0x0A5A0000
+REVISION = 1
+FFT_LATE = 0x04
+SCHED_LATE = 0x08
+CAND_OVERFLOW = 0x10
+TABLE_OVERFLOW = 0x20
+STATUS_FLAGS = FFT_LATE | SCHED_LATE | CAND_OVERFLOW | TABLE_OVERFLOW
+
+
+class StatusFlags:
+    """STATUS bits 5:2, one core cycle per call"""
+
+    def __init__(self):
+        self.value = 0
+
+    def reset(self):
+        self.value = 0
+
+    def cycle(self, events=0, write=None):
+        # a write clears the flags written with a one, and an event of the same cycle sets its flag after it
+        clear = write & STATUS_FLAGS if write is not None else 0
+        self.value = (self.value & ~clear) | (events & STATUS_FLAGS)
+        return self.value
+
+
+def status_word(flags, twiddle_loaded=True, sweep_done=True, enable=True, busy=0):
+    return ((busy & 0x3FF) << 16) | (int(enable) << 6) | (flags & STATUS_FLAGS) | (int(sweep_done) << 1) \
+        | int(twiddle_loaded)
+
+
 # whole block
 
 class Otranto:
@@ -651,12 +683,22 @@ class Otranto:
         self.records = []
         self.searches = []
         self.replay_requests = []
+        self.status_writes = []
+        self.flags = StatusFlags()
+
+    def request_status_write(self, data, after_sample):
+        """STATUS write executed after sample after_sample; one at a search's snapshot meets its events"""
+        self.status_writes.append((after_sample, data))
 
     def request_replay(self, lane, after_sample):
         """register write executed after decimated sample at strobe after_sample"""
         self.replay_requests.append((after_sample, lane))
 
     def run_lanes(self, until):
+        while self.pending_writes and self.pending_writes[0][0] < until:
+            when, data = self.pending_writes.pop(0)
+            self.run_lanes(when)
+            self.flags.cycle(write=data)
         while self.pending_probes and self.pending_probes[0] < until:
             when = self.pending_probes.pop(0)
             self.run_lanes(when)
@@ -681,9 +723,7 @@ class Otranto:
 
     def registers(self):
         busy = sum(int(lane.busy) << i for i, lane in enumerate(self.lanes))
-        status = 0x43 | (busy << 16)
-        status |= (int(self.cand_overflow) << 4) | (int(self.scheduler.table_overflow) << 5)
-        values = {0x02: status}
+        values = {0x00: ID_BASE + self.lane_count, 0x02: status_word(self.flags.value, busy=busy), 0x30: REVISION}
         for i, lane in enumerate(self.lanes):
             values[0x20 + i] = self.lane_status(lane)
         if self.searches:
@@ -699,7 +739,8 @@ class Otranto:
         n = len(self.xr)
         self.pending_probes = sorted(set(probes))
         self.probe_values = {}
-        self.cand_overflow = False
+        self.pending_writes = sorted(self.status_writes, key=lambda write: write[0])
+        self.flags.reset()
         p = self.frame_period
         self.pending_replays = list(self.replay_requests)
         self.replay_log = []
@@ -721,13 +762,23 @@ class Otranto:
 
             snapshot = start + 1023
             self.run_lanes(snapshot)
-            self.cand_overflow = self.cand_overflow or overflow
             busy = [lane.busy for lane in self.lanes]
             bins = [lane.bin if lane.busy else 0 for lane in self.lanes]
             fw8 = [lane.f8 if lane.busy else 0 for lane in self.lanes]
             ends = [e for e in self.end_events[reported:] if e[0] < snapshot]
             reported += len(ends)
+            overflows = self.scheduler.overflows
             assignments, collisions = self.scheduler.decide(busy, bins, fw8, ends, candidates)
+
+            # the search's events and a STATUS write at the snapshot meet in one cycle; the model transforms
+            # every frame and decides every search in time, so fft_late and sched_late never rise in it
+            events = CAND_OVERFLOW if overflow else 0
+            if self.scheduler.overflows > overflows:
+                events |= TABLE_OVERFLOW
+            write = None
+            if self.pending_writes and self.pending_writes[0][0] == snapshot:
+                write = self.pending_writes.pop(0)[1]
+            self.flags.cycle(events, write)
 
             apply = (k + 1) * p
             self.run_lanes(apply)

@@ -458,3 +458,121 @@ def test_loop_gains_fail_on_bad_gain():
     run = subprocess.run([sys.executable, os.path.join(HERE, "loop_gains.py"), "--kp", "17"],
                          capture_output=True, text=True)
     assert run.returncode != 0 and run.stdout.strip().endswith("FAIL")
+
+
+# status flags
+
+FLAG_BITS = [om.FFT_LATE, om.SCHED_LATE, om.CAND_OVERFLOW, om.TABLE_OVERFLOW]
+
+
+class ClearWins(om.StatusFlags):
+    """a wrong register: the clear beats an event of the same cycle"""
+
+    def cycle(self, events=0, write=None):
+        clear = write & om.STATUS_FLAGS if write is not None else 0
+        self.value = (self.value | (events & om.STATUS_FLAGS)) & ~clear
+        return self.value
+
+
+class ClearsEverything(om.StatusFlags):
+    """a wrong register: any write clears every flag"""
+
+    def cycle(self, events=0, write=None):
+        self.value = (0 if write is not None else self.value) | (events & om.STATUS_FLAGS)
+        return self.value
+
+
+def after_meeting(flags, flag, offset, start=0):
+    """the flag after its event in cycle 10 and a clear of it in cycle 10 + offset"""
+    flags.value = start
+    for cycle in range(20):
+        flags.cycle(flag if cycle == 10 else 0, flag if cycle == 10 + offset else None)
+    return flags.value & flag
+
+
+def write_back(flags):
+    """flags after a read, an event of another flag, and a write of the value read"""
+    flags.value = om.CAND_OVERFLOW | om.TABLE_OVERFLOW
+    read = om.status_word(flags.value, busy=0x5)
+    flags.cycle(om.FFT_LATE)
+    flags.cycle(write=read)
+    return flags.value
+
+
+def test_status_write_clears_each_flag_written_with_a_one():
+    flags = om.StatusFlags()
+    for flag in FLAG_BITS:
+        flags.value = om.STATUS_FLAGS
+        assert flags.cycle(write=flag) == om.STATUS_FLAGS & ~flag
+    flags.cycle(write=om.STATUS_FLAGS)
+    assert flags.value == 0
+
+
+def test_status_write_of_zeros_and_read_only_bits_changes_nothing():
+    flags = om.StatusFlags()
+    for start in (0, om.FFT_LATE | om.TABLE_OVERFLOW, om.STATUS_FLAGS):
+        flags.value = start
+        for data in (0, 0xFFFFFFC3, 0x03FF0043):
+            assert flags.cycle(write=data) == start
+    word = om.status_word(flags.cycle(write=0xFFFFFFFF), twiddle_loaded=True, sweep_done=True, enable=True,
+                          busy=0x3FF)
+    assert word == 0x03FF0043
+
+
+@pytest.mark.parametrize("flag", FLAG_BITS)
+@pytest.mark.parametrize("start", [0, 1])
+def test_event_in_the_clear_cycle_sets_the_flag(flag, start):
+    outcomes = [after_meeting(om.StatusFlags(), flag, offset, start * flag) for offset in (-1, 0, 1)]
+    assert outcomes == [flag, flag, 0]
+
+
+def test_meeting_check_fails_when_the_clear_wins():
+    outcomes = [after_meeting(ClearWins(), om.CAND_OVERFLOW, offset) for offset in (-1, 0, 1)]
+    assert outcomes != [om.CAND_OVERFLOW, om.CAND_OVERFLOW, 0]
+
+
+def test_write_back_clears_exactly_the_flags_read():
+    assert write_back(om.StatusFlags()) == om.FFT_LATE
+
+
+def test_write_back_check_fails_when_a_write_clears_everything():
+    assert write_back(ClearsEverything()) != om.FFT_LATE
+
+
+def noise_block(writes=(), probes=(), flags=om.StatusFlags):
+    # noise over a threshold of 1 leaves far more than 64 candidates and 16 table entries in every search
+    rng = np.random.default_rng(5)
+    n = 4 * 1100 + 1024
+    model = om.Otranto(rng.integers(-2000, 2000, n), rng.integers(-2000, 2000, n), frame_period=1100,
+                       det_frames=1, threshold=1)
+    model.flags = flags()
+    for data, sample in writes:
+        model.request_status_write(data, sample)
+    model.run(probes=probes)
+    return [model.probe_values[t][0x02] & om.STATUS_FLAGS for t in probes], model
+
+
+SNAPSHOTS = [k * 1100 + 1023 for k in range(5)]
+BLOCK_WRITES = [(om.CAND_OVERFLOW, SNAPSHOTS[0] + 10), (om.STATUS_FLAGS, SNAPSHOTS[1]), (0xFFFFFFC3, SNAPSHOTS[2]),
+                (om.STATUS_FLAGS, SNAPSHOTS[2] + 1)]
+BLOCK_PROBES = [SNAPSHOTS[0] - 1, SNAPSHOTS[0] + 1, SNAPSHOTS[1] - 1, SNAPSHOTS[1] + 1, SNAPSHOTS[2],
+                SNAPSHOTS[2] + 2]
+BOTH = om.CAND_OVERFLOW | om.TABLE_OVERFLOW
+
+
+def test_block_flags_follow_searches_and_writes():
+    flags, model = noise_block(BLOCK_WRITES, BLOCK_PROBES)
+    assert flags == [0, BOTH, om.TABLE_OVERFLOW, BOTH, BOTH, 0]
+    assert all(len(search["candidates"]) == om.CANDIDATE_WORDS and search["overflow"] for search in model.searches)
+
+
+def test_block_check_fails_when_the_clear_wins():
+    flags, _ = noise_block(BLOCK_WRITES, BLOCK_PROBES, ClearWins)
+    assert flags != [0, BOTH, om.TABLE_OVERFLOW, BOTH, BOTH, 0]
+
+
+def test_block_registers_identify_the_release():
+    _, model = noise_block(probes=[100])
+    values = model.probe_values[100]
+    assert values[0x00] == 0x0A5A0004 and values[0x30] == 1
+    assert values[0x02] == 0x00000043

@@ -1,7 +1,6 @@
-# The block's sign-off configuration shared by signoff/otranto.toml (release 1.1's layout),
-# signoff/otranto_eco.toml (release 1.2's, the ECO) and signoff/otranto_extra.toml (the kit's extra
-# DRC rules alone). Each of them names its own design description, netlist and layout, since an
-# included file cannot be overridden.
+# The block's sign-off configuration shared by signoff/otranto.toml (the block's layout) and
+# signoff/otranto_extra.toml (the kit's extra DRC rules alone). Each of them names its own design
+# description, netlist and layout, since an included file cannot be overridden.
 include = "signoff/otranto.limits.toml"
 patience = 3
 
