@@ -99,3 +99,16 @@ TURNAROUND_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 1 --build-th
 # the enable toggle test on the whole block; clk's 7.843 ns period needs picosecond time steps,
 # which the simulator takes only from its option, since no source file sets a time scale
 TOGGLE_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 --top enable_toggle_tb
+
+# one testbench run on the RTL, as the sign-off bench runs it: make bench-case CASE=name
+CASE ?= workload
+BENCH_CASE_OUT := $(BUILD)/bench_case
+BENCH_SIM = $(SIM) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --build-threads 4 \
+	--cache $(BENCH_CASE_OUT)/cache --top otranto_tb -Itb tb/otranto_tb.sv $(SYNTH_RTL) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+.PHONY: bench-case
+bench-case: tb/otranto_tb.sv $(SYNTH_RTL)
+	@mkdir -p $(BENCH_CASE_OUT)
+	@log=$(BENCH_CASE_OUT)/$(CASE).log; $(BENCH_SIM) +case=$(CASE) $(BENCH_ARGS) > $$log 2>&1; status=$$?; \
+		grep -h "^BENCH\|ERROR\|FATAL" $$log | head -20; \
+		test $$status -eq 0 && grep -q "^BENCH PASS" $$log || { echo "bench-case: FAIL, case $(CASE) (exit $$status), log $$log"; exit 1; }
