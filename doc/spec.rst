@@ -99,6 +99,8 @@ The 512x64 power memory holds the accumulator ``A[m]`` of bin ``m`` in word ``m 
 ``A[m] = usat32(A[m] + Pw[m])``. After ``F`` transformed frames (``DET_FRAMES``, 0 is taken as 1)
 the detector runs a search, which clears each accumulator after reading it, so the next group
 starts from zero. The search ends 1,040 cycles after the group's last power pair.
+A disable keeps the search group's frames, and the group ends at the first frame that brings its
+count to ``F`` or more.
 
 Search
 ------
@@ -112,8 +114,8 @@ of a bin, is ``F8 = (8*m + r) mod 8192``.
 Candidates are written in ascending ``m`` into the 64x64 candidate memory, at most 64; a further
 one sets ``STATUS.cand_overflow``. Entry bits are ``[9:0] m``, ``[12:10] r`` (two's complement),
 ``[47:16] C``, and zero elsewhere. ``CAND_COUNT`` gives the number written, and ``PEAK_BIN`` and
-``PEAK_POWER`` give the candidate with the largest ``C`` (the first one on a tie), or zero when
-there is none.
+``PEAK_POWER`` give the candidate with the largest ``C`` of all the search's candidates, written or
+not (the first one on a tie), or zero when there is none.
 
 Memory sweep
 ------------
@@ -133,6 +135,7 @@ bus, the scheduler takes a snapshot of the lanes: each lane's busy bit and assig
 end event (record or time-out, with its bin) since the previous snapshot. The snapshot reflects
 every sample before ``k*P + 1023``. The scheduler then decides its commands from the snapshot and
 the search's candidates, and the lanes carry them out on sample ``(k+1)*P``, before they process it.
+A collision command for a lane that has ended by the apply sample is ignored.
 A decision that is not ready by then still updates the carrier table, but its commands are
 discarded and ``STATUS.sched_late`` is set. Only lanes that were busy at the snapshot can collide,
 and where the lowest lane in capture range already has a collision in this search the candidate
@@ -182,9 +185,9 @@ Demodulator lane
 ================
 
 A lane is idle until it is assigned. An assignment gives it ``bin`` and ``F8``, sets its mixer
-frequency word ``FW = F8 << 19`` and clears the mixer phase, the decimator, the buffer's fill
-count, the carrier loop, bit and frame sync and the time-out count. The lane is then busy until it
-ends, by a complete message or by time-out.
+frequency word ``FW = F8 << 19``, sets ``FWp`` to 0 and clears the mixer phase, the decimator, the
+buffer's fill count, the carrier loop, bit and frame sync and the time-out count. The lane is then
+busy until it ends, by a complete message or by time-out.
 
 Mixer and decimator
 -------------------
@@ -254,8 +257,9 @@ during a replay is kept in a holding register and written to the buffer after th
 has been issued, so the replay reads only samples that were in the buffer when it began. It is then
 processed live. Bit sync, frame sync, message bits, time of arrival and the time-out count take
 live samples alone, so a replay never feeds them a sample twice and keeps the burst's frame
-position. Re-acquisition, from the command to the lane being ready for live samples, takes at most
-512 reads, the loop's drain and the held sample's write, within 700 cycles; ``REACQ`` reports it.
+position. Re-acquisition lasts from the replay's start until the lane is ready for live samples,
+within 700 cycles. ``REACQ`` counts the replay's reads and eight cycles of drain, or 1 for an empty
+buffer. A held sample adds no cycle, because it is written during the drain.
 
 Bit sync
 --------
@@ -281,10 +285,12 @@ bits have been decided, the last nine are compared with the frame-sync patterns 
 stamp of sample ``n``, and the measured frequency, taken from the loop after sample ``n`` has
 been processed, is
 ``FREQ = (FW + ((FWp + integ) mod 2^32 as signed) >> 6) mod 2^32``. Where no pattern has matched 24
-bits after bit sync, the lane goes back to the bit-sync search. The first bit after the frame sync
-(message bit 25) is the format flag: 1 gives a long message of 120 bits (bits 25 to 144), 0 a short
-one of 88 bits (bits 25 to 112). When the last bit is decided the message passes to the lane's
-output register and the lane ends and is free.
+bits after bit sync, the lane goes back to the bit-sync search, and the phase counts start from zero
+at the next live sample. The first bit after the frame sync (message bit 25) is the format flag: 1
+gives a long message of 120 bits (bits 25 to 144), 0 a short one of 88 bits (bits 25 to 112). The
+message length, the record's long-message bit and PDF-2 decoding follow the flag as demodulated,
+before correction, and the message bits carry it corrected. When the last bit is decided the
+message passes to the lane's output register and the lane ends and is free.
 
 A lane that has not found its frame by its 1,024th live decimated sample after assignment ends by
 time-out and sends nothing. The 1,024th sample can still find the frame. The locked flag of the
