@@ -185,9 +185,10 @@ four words and ``rec_last`` is high on the fourth.
 
 Message bits are sent after correction. A housekeeping record, requested by a write to
 ``HOUSEKEEPING``, has source 15, zero in bits 47:32 of word 0 and ``STATUS`` in bits 31:0; word 1
-holds ``OVERRUN`` in 63:48, records sent in 47:32, records dropped in 31:16 and the latest
-``REACQ`` in 15:0; word 2 holds the ``time_count`` of the request's cycle in bits 63:24; word 3 is
-zero.
+holds ``OVERRUN`` in 63:48, records sent (housekeeping records included) in 47:32, records dropped
+in 31:16 and the latest ``REACQ`` in 15:0; word 2 holds ``time_count`` in bits 63:24; word 3 is
+zero. All these fields are taken in one cycle, the one after the ``HOUSEKEEPING`` write executes,
+with ``STATUS`` as it reads in that cycle (an event pulsing in that cycle is not yet in it).
 
 Records of different lanes, and housekeeping records, leave in an order that is not specified. A
 consumer matches a burst's record by its source and time of arrival.
@@ -228,7 +229,8 @@ over a two-phase handshake: the ring side holds the entry stable and toggles a r
 side detects the toggle through a two-flip-flop synchronizer, performs the access and toggles an
 acknowledge, which returns through a synchronizer. One access takes at most six ``ring_clk``
 cycles, so back-to-back frames never fill the queue. A frame that finds the queue full is dropped
-and counted in the ring-side drop count, which ``RING_DROPS`` reads.
+and counted in the ring-side drop count, which ``RING_DROPS`` reads. A read dropped there still
+carries ``RD_DATA``.
 
 Core writes and reads execute in the order in which their frames arrived.
 
@@ -306,12 +308,14 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
      - ``OVERRUN``
      - R
      - 0
-     - bits 15:0, dropped samples, saturating
+     - bits 15:0, samples refused for the 16-cycle spacing while ``enable`` is 1, saturating. A
+       sample offered while ``enable`` is 0 is not counted.
    * - 0B
      - ``RECORDS``
      - R
      - 0
-     - bits 15:0 records sent, bits 31:16 messages dropped, each saturating
+     - bits 15:0 records sent including housekeeping records, bits 31:16 messages dropped, each
+       saturating
    * - 0C
      - ``REACQ``
      - R
@@ -346,13 +350,15 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
      - ``RING_DROPS``
      - R
      - 0
-     - bits 15:0, frames dropped at the ring queue since the ring reset (kept in the ring domain)
+     - bits 15:0, frames dropped at the ring queue since the ring reset, saturating (kept in the
+       ring domain)
    * - 20+n
      - ``LANE_STATUS`` n
      - R
      - 0
      - bit 0 busy, bit 1 locked, bit 2 bit sync, bit 3 frame found, bit 4 replaying,
-       bits 28:16 ``F8``
+       bits 28:16 ``F8``. Bits 4:0 are 0 while the lane is idle, and ``F8`` keeps its last
+       assignment's value.
    * - 30
      - ``REVISION``
      - R
@@ -374,8 +380,8 @@ them changes nothing. The write takes effect in the core cycle in which it execu
 register write, and a flag whose event comes in that same cycle is set after it, so an event is
 never lost. Software that reads ``STATUS`` and writes back the value read therefore clears exactly
 the flags it saw; one that was set between the read and the write stays set. The status field of a
-housekeeping record is the value of ``STATUS`` in the cycle of the record's request, before or
-after a clear as the two were executed. Software tells the releases apart by ``REVISION``, since
+housekeeping record is ``STATUS`` in the cycle after the ``HOUSEKEEPING`` write executes, before
+or after a clear as the two were executed. Software tells the releases apart by ``REVISION``, since
 ``ID`` is the same in all three.
 
 Twiddle load
@@ -385,10 +391,11 @@ The twiddle table is written as 256 consecutive ``TW_DATA`` writes from pointer 
 to ``CONTROL.twiddle_loaded`` takes effect only when the pointer is 256, which it reaches only
 after 256 writes since the last core reset or ``TW_PTR`` write, so a table with missing words is
 never marked loaded. The channelizer starts no transform while ``twiddle_loaded`` is 0. A
-``TW_DATA`` write that meets a transform in progress waits until the transform ends, so a table
-write and a twiddle read never meet. Such a write holds the crossing for up to one transform
-(about 2,350 ``ring_clk`` cycles), and frames that arrive meanwhile can be dropped at the queue,
-so the table is loaded while ``enable`` is 0.
+``TW_DATA`` write that meets a transform in progress waits until the transform's last butterfly
+stage ends (the unload reads no twiddle), so a table write and a twiddle read never meet. Such a
+write holds the crossing for about 10,320 ``clk`` cycles at most, some 2,030 ``ring_clk`` cycles,
+and frames that arrive meanwhile can be dropped at the queue, so the table is loaded while
+``enable`` is 0.
 
 Where requests meet
 ===================
@@ -401,11 +408,16 @@ Where requests meet
    * - ring write and core read of one register
      - the core sees the old value until the write's cycle and the new one after it
    * - ``TW_DATA`` write and a transform
-     - the write waits for the transform's end
+     - the write waits until the transform's last butterfly stage ends
    * - ``TW_PTR`` write during a transform
      - the transform finishes with the table it started with, and the next frame waits for the load
+   * - ``TW_PTR`` write while a frame is collected
+     - the frame waits after its last sample until the table is loaded again and is then transformed
+       with the new table, and frames that start meanwhile are skipped and set ``fft_late``
    * - live decimated sample and replay reads of one buffer
      - the sample waits in the holding register and is written after the last replay read
+   * - collision command for a lane in a ``REPLAY`` replay
+     - carried out when that replay ends, with the collision's ``FWp``
    * - lanes at the BCH decoder
      - served round robin from the lane after the last one served
    * - decoder and housekeeping at the record queue
@@ -446,9 +458,9 @@ Core reset alone (``rst_n``)
 * No sample is accepted until ``enable`` is set again.
 * The core reset also clears the crossing on the ring side, through a synchronizer into
   ``ring_clk``: the request and acknowledge toggles return to zero on both sides and the queue is
-  emptied. Frames whose command byte arrives while the ring side sees the core in reset are
-  discarded and not counted as drops. The ring keeps forwarding frames, with their hop counts
-  decremented, and a read among them still carries ``RD_DATA``.
+  emptied. Frames whose command byte arrives, or that end, while the ring side sees the core in
+  reset are discarded and not counted as drops. The ring keeps forwarding frames, with their hop
+  counts decremented, and a read among them still carries ``RD_DATA``.
 
 Ring reset alone (``ring_rst_n``)
 ---------------------------------
