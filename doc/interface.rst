@@ -326,7 +326,8 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
      - ``HOUSEKEEPING``
      - W
      -
-     - any write requests one housekeeping record
+     - any write requests one housekeeping record, and waits while the record output cannot keep
+       the request (see Where requests meet)
    * - 0F
      - ``CAND_COUNT``
      - R
@@ -410,6 +411,13 @@ Where requests meet
      - served round robin from the lane after the last one served
    * - decoder and housekeeping at the record queue
      - the order is not specified; each record is whole
+   * - ``HOUSEKEEPING`` write while a housekeeping request is pending and the record queue is full
+     - the write waits until the pending request has entered the queue, then executes and requests
+       its record, so every write gives one record with the time and status of its execution. The
+       write waits as long as ``rec_ready`` is held low with two records in the queue. Frames that
+       arrive meanwhile queue behind it, and once the ring's four-entry queue, the waiting write
+       included, is full they are dropped and counted in ``RING_DROPS``, as behind a waiting
+       ``TW_DATA`` write.
    * - record queue full
      - the decoder waits, the lanes' output registers hold, and a lane whose register is still full
        when its next message ends drops that message

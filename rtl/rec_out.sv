@@ -5,6 +5,7 @@ module rec_out (
   input  logic [255:0] rec_words,
   output logic         rec_ready_out,
   input  logic         hk_request,
+  output logic         hk_ready,
   input  logic [31:0]  hk_status,
   input  logic [15:0]  hk_overrun,
   input  logic [15:0]  hk_records_dropped,
@@ -41,6 +42,9 @@ module rec_out (
   assign space = (count != 2'd2);
   assign hk_enqueue = hk_pending && space;
   assign rec_ready_out = space && !hk_pending;
+  // the register write waits while this is low, so the request that follows it always finds the
+  // pending register free
+  assign hk_ready = !hk_pending || space;
   assign decoder_enqueue = rec_valid_in && rec_ready_out;
   assign enqueue = hk_enqueue || decoder_enqueue;
   assign tail = head ^ (count == 2'd1);
@@ -72,7 +76,7 @@ module rec_out (
       hk_reacq_held <= '0;
       hk_time_held <= '0;
     end else begin
-      if (hk_request && (!hk_pending || hk_enqueue)) begin
+      if (hk_request) begin
         hk_pending <= 1'b1;
         hk_status_held <= hk_status;
         hk_overrun_held <= hk_overrun;
@@ -127,6 +131,7 @@ module rec_out (
     if (!rst_n) begin
     end else begin
       assert (!(hk_enqueue && decoder_enqueue));
+      assert (!(hk_request && hk_pending));
       assert (count <= 2'd2);
       // a held word is never replaced
       assert (!(rec_valid && !rec_ready) || !advance);

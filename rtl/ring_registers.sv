@@ -80,6 +80,7 @@ module ring_registers #(
   logic        commit;
   logic [8:0]  twiddle_pointer;
   logic        twiddle_waiting;
+  logic        hk_waiting;
   logic        fft_late_seen;
   logic        sched_late_seen;
   logic        cand_overflow_seen;
@@ -103,7 +104,10 @@ module ring_registers #(
   assign write           = access_active && !access_read;
   assign twiddle_waiting = write && access_address == TW_DATA && !twiddle_pointer[8]
                            && !cfg_twiddle_loaded;
-  assign access_done     = !twiddle_waiting || tw_write_ready;
+  assign hk_waiting      = write && access_address == HOUSEKEEPING;
+  // a housekeeping write waits on the same ready as a twiddle word, and tw_write_ready carries the
+  // record output's room for its request whenever no word is offered
+  assign access_done     = !(twiddle_waiting || hk_waiting) || tw_write_ready;
   assign commit          = write && access_done;
 
   assign tw_write_valid   = twiddle_waiting;
