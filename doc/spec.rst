@@ -60,6 +60,11 @@ A transform and its unload take 11,354 cycles from the frame's last sample, so a
 testbench's 16-cycle spacing ``P`` must be at least 1,733. The default of 1,088 serves the
 nominal rate. A taken frame ends after its own 1,024 samples.
 
+A disable (``CONTROL.enable`` written 0) drops a frame that is still being collected. The cut frame
+is not transformed, does not count in the detector's group and sets no flag, so frame 0 after the
+next enable is taken by the rules above. A frame whose samples were all accepted before the disable
+is transformed.
+
 Transform
 ---------
 

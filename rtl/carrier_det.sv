@@ -3,6 +3,7 @@ module carrier_det (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        frame_taken,
+  input  logic        frame_cut,
   input  logic        power_valid,
   input  logic [8:0]  power_address,
   input  logic [31:0] power_even,
@@ -55,7 +56,7 @@ module carrier_det (
   logic [63:0] cand_sram_read_data;
   logic [63:0] power_data;
 
-  assign clock_enable = (state != IDLE) | frame_taken | power_valid | (|accumulate_live)
+  assign clock_enable = (state != IDLE) | frame_taken | frame_cut | power_valid | (|accumulate_live)
                       | search_request | search_done | cand_overflow
                       | cand_read_enable | cand_read_pending | power_enable | cand_enable;
 
@@ -83,6 +84,11 @@ module carrier_det (
     end else if (frame_taken) begin
       frames_in_group <= frames_next;
       group_last <= (frames_next >= group_length);
+    end else if (frame_cut) begin
+      // a cut frame gives no powers and leaves the group as it was before its take. A take from
+      // a finished group and one from a count of 0 act alike, so 0 stands for both.
+      frames_in_group <= frames_in_group - 4'd1;
+      group_last <= 1'b0;
     end
   end
 

@@ -10,6 +10,7 @@ module chan_fft (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        in_frame_last,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        in_enable,
   input  logic        cfg_twiddle_loaded,
   input  logic        sweep_done,
   input  logic        tw_write_valid,
@@ -17,6 +18,7 @@ module chan_fft (
   input  logic [31:0] tw_write_data,
   output logic        tw_write_ready,
   output logic        frame_taken,
+  output logic        frame_cut,
   output logic        frame_collecting,
   output logic        fft_late,
   output logic        power_valid,
@@ -67,8 +69,17 @@ module chan_fft (
   logic [31:0] bank1_data;
   logic [31:0] twiddle_data;
 
+  // frame collection
+  logic       frame_start;
+  logic       take;
+  logic       cut;
+  logic       sample_write;
+  logic [9:0] sample_index;
+  logic       sample_bank;
+  logic [8:0] sample_address;
+
   assign clock_enable = in_strobe | tw_write_valid | frame_taken | fft_late | power_valid
-                      | (|bank_enable) | twiddle_enable
+                      | cut | frame_cut | (|bank_enable) | twiddle_enable
                       | (state == HOLD) | (state == TRANSFORM) | (state == UNLOAD);
 
   clock_gate u_clock_gate (
@@ -78,16 +89,11 @@ module chan_fft (
     .gated_clk  (gated_clk)
   );
 
-  // frame collection
-  logic       frame_start;
-  logic       take;
-  logic       sample_write;
-  logic [9:0] sample_index;
-  logic       sample_bank;
-  logic [8:0] sample_address;
-
   assign frame_start = in_strobe & in_frame_first;
   assign take = frame_start & (state == IDLE) & cfg_twiddle_loaded & sweep_done;
+  // a disable drops a frame still short of its 1,024 samples, because the next enable restarts the
+  // sample index. A complete frame waiting for the table is kept.
+  assign cut = (state == COLLECT) & !in_enable;
   assign sample_write = take | (in_strobe & (state == COLLECT));
   assign sample_index = take ? 10'd0 : sample_count;
   assign sample_bank = ^sample_index;
@@ -123,7 +129,9 @@ module chan_fft (
           end
         end
         COLLECT: begin
-          if (in_strobe) begin
+          if (cut) begin
+            state <= IDLE;
+          end else if (in_strobe) begin
             sample_count <= sample_count + 10'd1;
             if (sample_count == 10'd1023)
               state <= HOLD;
@@ -370,11 +378,13 @@ module chan_fft (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
+      frame_cut <= 1'b0;
       fft_late <= 1'b0;
       power_valid <= 1'b0;
       power_last <= 1'b0;
     end else begin
       frame_taken <= take;
+      frame_cut <= cut;
       fft_late <= frame_start & (state != IDLE);
       power_valid <= live[6] & unloading;
       power_last <= live[6] & unloading & info3.last;
@@ -403,6 +413,10 @@ module chan_fft (
   // mode flag follows the state
   assert property (@(posedge clk) disable iff (!rst_n)
     unloading == (state == UNLOAD));
+
+  // samples arrive only while enabled
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_strobe & !in_enable));
 
   // the table is never written while it is read
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -61,6 +61,7 @@ module otranto #(
   logic        sample_decimate;
   logic        sample_frame_first;
   logic        sample_frame_last;
+  logic        sample_enable;
   logic [15:0] overrun_count;
 
   // lane bus
@@ -76,6 +77,7 @@ module otranto #(
 
   // channelizer and detector
   logic        frame_taken;
+  logic        frame_cut;
   logic        frame_collecting;
   logic        fft_late;
   logic        power_valid;
@@ -167,6 +169,7 @@ module otranto #(
     .out_decimate    (sample_decimate),
     .out_frame_first (sample_frame_first),
     .out_frame_last  (sample_frame_last),
+    .out_enable      (sample_enable),
     .overrun_count   (overrun_count)
   );
 
@@ -200,6 +203,7 @@ module otranto #(
     .in_q              (sample_q),
     .in_frame_first    (sample_frame_first),
     .in_frame_last     (sample_frame_last),
+    .in_enable         (sample_enable),
     .cfg_twiddle_loaded(cfg_twiddle_loaded),
     .sweep_done        (sweep_done),
     .tw_write_valid    (tw_write_valid),
@@ -207,6 +211,7 @@ module otranto #(
     .tw_write_data     (tw_write_data),
     .tw_write_ready    (tw_write_ready),
     .frame_taken       (frame_taken),
+    .frame_cut         (frame_cut),
     .frame_collecting  (frame_collecting),
     .fft_late          (fft_late),
     .power_valid       (power_valid),
@@ -221,6 +226,7 @@ module otranto #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .frame_taken      (frame_taken),
+    .frame_cut        (frame_cut),
     .power_valid      (power_valid),
     .power_address    (power_address),
     .power_even       (power_even),

@@ -14,6 +14,7 @@ module smp_in (
   output logic        out_decimate,
   output logic        out_frame_first,
   output logic        out_frame_last,
+  output logic        out_enable,
   output logic [15:0] overrun_count
 );
 
@@ -86,11 +87,15 @@ module smp_in (
       out_decimate    <= 1'b0;
       out_frame_first <= 1'b0;
       out_frame_last  <= 1'b0;
+      out_enable      <= 1'b0;
     end else begin
       out_strobe      <= accept;
       out_decimate    <= accept && sample_index == 6'd63;
       out_frame_first <= accept && position == '0;
       out_frame_last  <= accept && position == FRAME_LAST;
+      // the enable of the accepting cycle, so a sample accepted just before a disable still
+      // leaves with enable set
+      out_enable      <= cfg_enable;
       if (accept) begin
         out_i    <= port_i;
         out_q    <= port_q;
