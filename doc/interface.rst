@@ -227,8 +227,9 @@ A taken frame enters a four-entry queue in the ring domain. The queue's head pas
 over a two-phase handshake: the ring side holds the entry stable and toggles a request, the core
 side detects the toggle through a two-flip-flop synchronizer, performs the access and toggles an
 acknowledge, which returns through a synchronizer. One access takes at most six ``ring_clk``
-cycles, so back-to-back frames never fill the queue. A frame that finds the queue full is dropped
-and counted in the ring-side drop count, which ``RING_DROPS`` reads.
+cycles unless it is held (see Where requests meet), so back-to-back frames fill the queue only
+behind a held write. A frame that finds the queue full is dropped and counted in the ring-side drop
+count, which ``RING_DROPS`` reads.
 
 Core writes and reads execute in the order in which their frames arrived.
 
