@@ -45,6 +45,8 @@ module otranto #(
   logic [7:0]       tw_write_address;
   logic [31:0]      tw_write_data;
   logic             tw_write_ready;
+  logic             hk_ready;
+  logic             held_write_ready;
   logic [LANES-1:0] replay_request;
   logic             hk_request;
   logic [31:0]      hk_status;
@@ -59,6 +61,7 @@ module otranto #(
   logic        sample_decimate;
   logic        sample_frame_first;
   logic        sample_frame_last;
+  logic        sample_enable;
   logic [15:0] overrun_count;
 
   // lane bus
@@ -74,6 +77,7 @@ module otranto #(
 
   // channelizer and detector
   logic        frame_taken;
+  logic        frame_cut;
   logic        frame_collecting;
   logic        fft_late;
   logic        power_valid;
@@ -131,6 +135,10 @@ module otranto #(
 
   assign scan_out = '0;
 
+  // the ring interface has one ready for a held write: the table's while a twiddle word is
+  // offered, the record output's otherwise
+  assign held_write_ready = tw_write_valid ? tw_write_ready : hk_ready;
+
   reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
@@ -161,6 +169,7 @@ module otranto #(
     .out_decimate    (sample_decimate),
     .out_frame_first (sample_frame_first),
     .out_frame_last  (sample_frame_last),
+    .out_enable      (sample_enable),
     .overrun_count   (overrun_count)
   );
 
@@ -194,6 +203,7 @@ module otranto #(
     .in_q              (sample_q),
     .in_frame_first    (sample_frame_first),
     .in_frame_last     (sample_frame_last),
+    .in_enable         (sample_enable),
     .cfg_twiddle_loaded(cfg_twiddle_loaded),
     .sweep_done        (sweep_done),
     .tw_write_valid    (tw_write_valid),
@@ -201,6 +211,7 @@ module otranto #(
     .tw_write_data     (tw_write_data),
     .tw_write_ready    (tw_write_ready),
     .frame_taken       (frame_taken),
+    .frame_cut         (frame_cut),
     .frame_collecting  (frame_collecting),
     .fft_late          (fft_late),
     .power_valid       (power_valid),
@@ -215,6 +226,7 @@ module otranto #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .frame_taken      (frame_taken),
+    .frame_cut        (frame_cut),
     .power_valid      (power_valid),
     .power_address    (power_address),
     .power_even       (power_even),
@@ -335,6 +347,7 @@ module otranto #(
     .rec_words         (record_words),
     .rec_ready_out     (record_ready),
     .hk_request        (hk_request),
+    .hk_ready          (hk_ready),
     .hk_status         (hk_status),
     .hk_overrun        (overrun_count),
     .hk_records_dropped(hk_records_dropped),
@@ -372,7 +385,7 @@ module otranto #(
     .tw_write_valid    (tw_write_valid),
     .tw_write_address  (tw_write_address),
     .tw_write_data     (tw_write_data),
-    .tw_write_ready    (tw_write_ready),
+    .tw_write_ready    (held_write_ready),
     .replay_request    (replay_request),
     .hk_request        (hk_request),
     .hk_status         (hk_status),
