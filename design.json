@@ -7,6 +7,7 @@
     "rtl/carrier_det.sv",
     "rtl/chan_butterfly.sv",
     "rtl/chan_fft.sv",
+    "rtl/clear_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/det_search.sv",
     "rtl/lane.sv",

@@ -360,7 +360,6 @@ module otranto #(
     .clk               (clk),
     .rst_n             (rst_n),
     .core_rst_n        (core_rst_n),
-    .test_mode         (test_mode),
     .cfg_enable        (cfg_enable),
     .cfg_twiddle_loaded(cfg_twiddle_loaded),
     .cfg_frame_period  (cfg_frame_period),

@@ -12,7 +12,6 @@ module ring_if #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   core_rst_n,
-  input  logic                   test_mode,
 
   output logic                   cfg_enable,
   output logic                   cfg_twiddle_loaded,
@@ -55,11 +54,8 @@ module ring_if #(
   input  logic [LANES-1:0]       lane_msg_dropped
 );
 
-  logic        core_in_ring_rst_n;
-  logic        ring_in_core_rst_n;
-  logic        ring_cross_rst_n;
-  logic        core_cross_rst_n;
   logic        core_awake;
+  logic        ring_awake;
   logic [31:0] read_data;
   logic        push;
   logic [40:0] push_entry;
@@ -74,25 +70,19 @@ module ring_if #(
   logic        access_done;
   logic [31:0] access_read_data;
 
-  // cross-domain resets
-  reset_sync u_core_to_ring_reset (
-    .clk      (ring_clk),
-    .rst_n_in (rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_in_ring_rst_n)
+  // each reset clears the other side of the crossing through a synchronizer in that side's clock,
+  // so a toggle left odd by one side never meets a cleared partner and reads as a new request
+  clear_sync u_core_to_ring_reset (
+    .clk        (ring_clk),
+    .rst_n_in   (rst_n),
+    .clear_n_out(core_awake)
   );
 
-  reset_sync u_ring_to_core_reset (
-    .clk      (clk),
-    .rst_n_in (ring_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(ring_in_core_rst_n)
+  clear_sync u_ring_to_core_reset (
+    .clk        (clk),
+    .rst_n_in   (ring_rst_n),
+    .clear_n_out(ring_awake)
   );
-
-  // either reset clears both ends of the handshake, so a toggle left odd by one side never
-  // meets a cleared partner and reads as a new request
-  assign ring_cross_rst_n = ring_sync_rst_n & core_in_ring_rst_n;
-  assign core_cross_rst_n = core_rst_n & ring_in_core_rst_n;
 
   ring_node u_node (
     .ring_clk      (ring_clk),
@@ -112,8 +102,8 @@ module ring_if #(
     .DEPTH(4)
   ) u_queue (
     .ring_clk   (ring_clk),
-    .queue_rst_n(ring_cross_rst_n),
-    .count_rst_n(ring_sync_rst_n),
+    .ring_rst_n (ring_sync_rst_n),
+    .flush      (!core_awake),
     .push       (push),
     .push_entry (push_entry),
     .pop        (pop),
@@ -125,16 +115,15 @@ module ring_if #(
   ring_crossing u_crossing (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_sync_rst_n),
-    .ring_cross_rst_n(ring_cross_rst_n),
-    .core_in_ring_rst_n(core_in_ring_rst_n),
+    .core_awake      (core_awake),
     .head            (head),
     .not_empty       (not_empty),
     .drops           (drops),
     .pop             (pop),
-    .core_awake      (core_awake),
     .read_data       (read_data),
     .clk             (clk),
-    .core_cross_rst_n(core_cross_rst_n),
+    .rst_n           (core_rst_n),
+    .ring_awake      (ring_awake),
     .access_active   (access_active),
     .access_read     (access_read),
     .access_address  (access_address),

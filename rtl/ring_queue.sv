@@ -3,8 +3,8 @@ module ring_queue #(
   parameter int DEPTH = 4
 ) (
   input  logic             ring_clk,
-  input  logic             queue_rst_n,
-  input  logic             count_rst_n,
+  input  logic             ring_rst_n,
+  input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -24,33 +24,36 @@ module ring_queue #(
 
   assign full        = count == COUNT_WIDTH'(DEPTH);
   assign not_empty   = count != '0;
-  assign accept      = push && (!full || pop);
-  assign drop        = push && full && !pop;
+  assign accept      = push && !flush && (!full || pop);
+  assign drop        = push && !flush && full && !pop;
   assign write_index = pop ? count - 1'b1 : count;
   assign head        = slot[0];
 
-  // slot 0 is the head, so the entry offered to the core is a plain register
-  always_ff @(posedge ring_clk or negedge queue_rst_n) begin
-    if (!queue_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       count <= '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        slot[index] <= '0;
-      end
+    end else if (flush) begin
+      count <= '0;
     end else begin
       count <= count + COUNT_WIDTH'(accept) - COUNT_WIDTH'(pop);
-      for (int index = 0; index < DEPTH; index++) begin
-        if (accept && write_index == COUNT_WIDTH'(index)) begin
-          slot[index] <= push_entry;
-        end else if (pop && index < DEPTH - 1) begin
-          slot[index] <= slot[index+1];
-        end
+    end
+  end
+
+  // slot 0 is the head, so the entry offered to the core is a plain register. the slots have no
+  // reset, so that a ring reset cannot change the head while the core may be taking it
+  always_ff @(posedge ring_clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (accept && write_index == COUNT_WIDTH'(index)) begin
+        slot[index] <= push_entry;
+      end else if (pop && index < DEPTH - 1) begin
+        slot[index] <= slot[index+1];
       end
     end
   end
 
   // drop count
-  always_ff @(posedge ring_clk or negedge count_rst_n) begin
-    if (!count_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       drops <= '0;
     end else if (drop && drops != 16'hffff) begin
       drops <= drops + 16'd1;
