@@ -91,8 +91,10 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
-# both resets are asserted asynchronously and released through synchronizers, so each pin
-# only has to reach its clear pins within one core cycle
+# in operation each pin clears its own domain's reset synchronizer and the first stage of the
+# other domain's crossing clear, whose output clears that side of the crossing synchronously and is
+# timed as an ordinary path. one core cycle to those clear pins keeps the crossing's clear ahead of
+# the handshake toggles that the same reset clears
 set_max_delay -ignore_clock_latency -from $reset_inputs $crossing_bound
 
 # the release is synchronized in operation and the pins are static in test, so removal

@@ -39,7 +39,7 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through two-flip-flop synchronizers, in its own clock and in the other one"
+reason = "each reset pin is asserted asynchronously and released through a two-flip-flop synchronizer in its own clock; in the other clock it clears only the first stage of a two-flip-flop synchronizer, whose clean output clears that side of the crossing synchronously, so both assertion and release are synchronized in the receiving clock"
 
 [[crossing]]
 scheme = "other"
