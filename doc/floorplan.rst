@@ -264,11 +264,11 @@ a Hilbert curve over the core and cut into equal consecutive pieces, which keeps
 compact area. The ``clk`` flip-flops form chains 0 to K-2 and the ``ring_clk`` flip-flops chain
 K-1, as the constraints of both modes expect.
 
-A chain must not end on the first stage of a synchronizer (``stage1`` of ``reset_sync`` or
-``sync_2ff``). Such a flip-flop is moved to the start of its chain instead. Each ``scan_in`` port
-reaches its chain through a buffer next to the port, and the last flip-flop drives ``scan_out``
-through another buffer, which replaces the tie cell that synthesis put on the port. Both buffers
-are kept from repair. The release 1.1 layout has these chains (placement stage report,
+A chain must not end on the first stage of a synchronizer (``stage1`` of ``reset_sync``,
+``clear_sync`` or ``sync_2ff``). Such a flip-flop is moved to the start of its chain instead. Each
+``scan_in`` port reaches its chain through a buffer next to the port, and the last flip-flop drives
+``scan_out`` through another buffer, which replaces the tie cell that synthesis put on the port.
+Both buffers are kept from repair. The release 1.1 layout has these chains (placement stage report,
 ``build/otranto/reports/scan_chains.rpt``):
 
 .. list-table::

@@ -430,9 +430,14 @@ Resets
 
 Each reset pin is asserted asynchronously and released through a two-flip-flop synchronizer in
 its own clock. A domain is in reset while its pin is low and until the second rising edge of its
-clock after the pin rises. The minimum assertion of either pin is four ``ring_clk`` cycles
-(160 ns), which covers both synchronizers on both sides of the crossing. With ``test_mode`` high
-the pins act on the flip-flops directly.
+clock after the pin rises. Each pin also clears the other domain's side of the crossing, through a
+two-flip-flop synchronizer in that domain's clock, so this clear is both asserted and released at
+the receiving clock's edges. It takes effect at the second rising edge of the receiving clock after
+the pin falls, that is up to two ``clk`` cycles (16 ns) after ``ring_rst_n`` falls and up to two
+``ring_clk`` cycles (80 ns) after ``rst_n`` falls, and ends at the second rising edge after the pin
+rises. A pin that changes within a setup time of an edge can add one cycle. The minimum assertion
+of either pin is four ``ring_clk`` cycles (160 ns), which covers both synchronizers on both sides
+of the crossing. With ``test_mode`` high the pins act on the flip-flops directly.
 
 Core reset alone (``rst_n``)
 ----------------------------
@@ -446,18 +451,20 @@ Core reset alone (``rst_n``)
 * No sample is accepted until ``enable`` is set again.
 * The core reset also clears the crossing on the ring side, through a synchronizer into
   ``ring_clk``: the request and acknowledge toggles return to zero on both sides and the queue is
-  emptied. Frames whose command byte arrives while the ring side sees the core in reset are
-  discarded and not counted as drops. The ring keeps forwarding frames, with their hop counts
-  decremented, and a read among them still carries ``RD_DATA``.
+  emptied. Until the clear takes effect the ring side works on, so a read that it answers still
+  updates ``RD_DATA`` and a frame that finds the queue full is counted as a drop. Frames whose
+  command byte arrives while the ring side sees the core in reset are discarded and not counted as
+  drops. The ring keeps forwarding frames, with their hop counts decremented, and a read among
+  them still carries ``RD_DATA``.
 
 Ring reset alone (``ring_rst_n``)
 ---------------------------------
 
 * The ring outputs go low, the queue empties, ``RD_DATA`` and the drop count clear, and no frame is
   taken until the reset ends.
-* The crossing's core side is cleared through a synchronizer into ``clk``, so a pending access is
-  discarded and no access is repeated. The core registers keep their values and the core goes on
-  working.
+* The crossing's core side is cleared through a synchronizer into ``clk``. An access that the core
+  finishes before the clear takes effect is complete, one that it has not finished is discarded,
+  and no access is repeated. The core registers keep their values and the core goes on working.
 
 Both together
 -------------
