@@ -46,7 +46,6 @@ module otranto #(
   logic [31:0]      tw_write_data;
   logic             tw_write_ready;
   logic             hk_ready;
-  logic             held_write_ready;
   logic [LANES-1:0] replay_request;
   logic             hk_request;
   logic [31:0]      hk_status;
@@ -134,10 +133,6 @@ module otranto #(
   logic [15:0]  records_sent;
 
   assign scan_out = '0;
-
-  // the ring interface has one ready for a held write: the table's while a twiddle word is
-  // offered, the record output's otherwise
-  assign held_write_ready = tw_write_valid ? tw_write_ready : hk_ready;
 
   reset_sync u_core_reset (
     .clk      (clk),
@@ -384,7 +379,8 @@ module otranto #(
     .tw_write_valid    (tw_write_valid),
     .tw_write_address  (tw_write_address),
     .tw_write_data     (tw_write_data),
-    .tw_write_ready    (held_write_ready),
+    .tw_write_ready    (tw_write_ready),
+    .hk_ready          (hk_ready),
     .replay_request    (replay_request),
     .hk_request        (hk_request),
     .hk_status         (hk_status),

@@ -24,6 +24,7 @@ module ring_registers #(
   output logic [7:0]             tw_write_address,
   output logic [31:0]            tw_write_data,
   input  logic                   tw_write_ready,
+  input  logic                   hk_ready,
   output logic [LANES-1:0]       replay_request,
   output logic                   hk_request,
   output logic [31:0]            hk_status,
@@ -105,9 +106,7 @@ module ring_registers #(
   assign twiddle_waiting = write && access_address == TW_DATA && !twiddle_pointer[8]
                            && !cfg_twiddle_loaded;
   assign hk_waiting      = write && access_address == HOUSEKEEPING;
-  // a housekeeping write waits on the same ready as a twiddle word, and tw_write_ready carries the
-  // record output's room for its request whenever no word is offered
-  assign access_done     = !(twiddle_waiting || hk_waiting) || tw_write_ready;
+  assign access_done     = !(twiddle_waiting && !tw_write_ready) && !(hk_waiting && !hk_ready);
   assign commit          = write && access_done;
 
   assign tw_write_valid   = twiddle_waiting;
