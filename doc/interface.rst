@@ -419,6 +419,8 @@ Where requests meet
      - the sample waits in the holding register and is written after the last replay read
    * - collision command for a lane in a ``REPLAY`` replay
      - carried out when that replay ends, with the collision's ``FWp``
+   * - ``REPLAY`` write and a collision command waiting for one lane
+     - one replay, with the collision's ``FWp``
    * - lanes at the BCH decoder
      - served round robin from the lane after the last one served
    * - decoder and housekeeping at the record queue
