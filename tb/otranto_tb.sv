@@ -4,6 +4,7 @@ module otranto_tb;
   localparam int MAX_SAMPLES = 1 << 19;
   localparam int MAX_RING = 1 << 14;
   localparam int MAX_RECORDS = 512;
+  localparam int MAX_GAPS = 1024;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -93,6 +94,7 @@ module otranto_tb;
 
   // run control
   string case_name = "";
+  string run_name = "";
   int unsigned seed = 1;
   real period_ns = 7.843;
   int ring_phase_ps = 0;
@@ -625,8 +627,13 @@ module otranto_tb;
   logic [111:0] ring_entries [0:MAX_RING-1];
   logic [63:0] expected_words [0:4*MAX_RECORDS-1];
   logic [31:0] twiddle [0:255];
+  logic [63:0] gap_entries [0:MAX_GAPS-1];
   bit expected_matched [0:MAX_RECORDS-1];
   int n_samples = 0;
+  int n_gaps = 0;
+  int gap_index = 0;
+  longint gap_cycles = 0;
+  int lanes_bound = 0;
   int spacing = 16;
   logic [39:0] time_base = '0;
   int n_ring = 0;
@@ -703,7 +710,7 @@ module otranto_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {"tests/cases/", run_name, "/"};
     for (int w = 0; w < 16; w++)
       meta[w] = 32'hFFFF_FFFF;
     $readmemh({folder, "meta.hex"}, meta);
@@ -720,7 +727,9 @@ module otranto_tb;
     ready_low_256 = meta[7];
     freq_tolerance = meta[10];
     word0_ignore = meta[11];
-    if (n_samples > MAX_SAMPLES || n_ring > MAX_RING || n_expected > MAX_RECORDS) begin
+    n_gaps = meta[14];
+    lanes_bound = meta[15];
+    if (n_samples > MAX_SAMPLES || n_ring > MAX_RING || n_expected > MAX_RECORDS || n_gaps > MAX_GAPS) begin
       fail("case larger than the testbench's arrays");
       return;
     end
@@ -747,6 +756,18 @@ module otranto_tb;
       $readmemh("tests/cases/twiddle.hex", twiddle);
       if ($isunknown(twiddle[255]))
         fail("tests/cases/twiddle.hex missing or short");
+    end
+    gap_cycles = 0;
+    if (n_gaps > 0) begin
+      gap_entries[n_gaps-1] = 'x;
+      $readmemh({folder, "gaps.hex"}, gap_entries, 0, n_gaps - 1);
+      if ($isunknown(gap_entries[n_gaps-1]))
+        fail($sformatf("%sgaps.hex has fewer than %0d lines", folder, n_gaps));
+      for (int g = 0; g < n_gaps; g++) begin
+        if (gap_entries[g][63:32] == 0 || gap_entries[g][31:0] == 0 || (g > 0 && gap_entries[g][63:32] <= gap_entries[g-1][63:32]))
+          fail($sformatf("%sgaps.hex line %0d: %016h", folder, g + 1, gap_entries[g]));
+        gap_cycles += gap_entries[g][31:0];
+      end
     end
     for (int r = 0; r < MAX_RECORDS; r++)
       expected_matched[r] = 1'b0;
@@ -810,6 +831,9 @@ module otranto_tb;
     logic [31:0] value;
     ring_read(ADDR_STATUS, value);
     poll_count++;
+    if (lanes_bound > 0 && $countones(value[25:16]) > lanes_bound)
+      fail($sformatf("STATUS %08h after sample %0d shows %0d lanes busy, at most %0d expected",
+                     value, samples_driven, $countones(value[25:16]), lanes_bound));
     if ((value[25:16] | ~10'((1 << lanes) - 1)) == 10'h3FF) begin
       polls_all_busy++;
       for (int l = 0; l < lanes; l++)
@@ -841,6 +865,10 @@ module otranto_tb;
       if (stream_wait > 0) begin
         smp_valid = 1'b0;
         stream_wait--;
+      end else if (gap_index < n_gaps && gap_entries[gap_index][63:32] == samples_driven) begin
+        smp_valid = 1'b0;
+        stream_wait = gap_entries[gap_index][31:0] - 1;
+        gap_index++;
       end else if (samples_driven < n_samples) begin
         smp_valid = 1'b1;
         smp_i = samples[samples_driven][31:16];
@@ -859,6 +887,15 @@ module otranto_tb;
       end
     end
 
+  // clk cycle in which a sample is driven, counting the gaps before it
+  function automatic longint sample_cycle(input longint index);
+    longint result;
+    result = longint'(first_sample_cycle) + index * spacing;
+    for (int g = 0; g < n_gaps && longint'(gap_entries[g][63:32]) <= index; g++)
+      result += longint'(gap_entries[g][31:0]);
+    return result;
+  endfunction
+
   task automatic run_model();
     int index;
     int poll_interval;
@@ -875,7 +912,8 @@ module otranto_tb;
       return;
     poll_interval = meta[8];
     drain = meta[12] == 0 ? 20000 : meta[12];
-    watchdog_ns = period_ns * (real'(n_samples) * spacing + 1024.0 * (meta[13] == 0 ? 128 : meta[13])) + 3000.0 * n_ring + 2.0e5;
+    watchdog_ns = $realtime + period_ns * (real'(n_samples) * spacing + real'(gap_cycles) + 1024.0 * (meta[13] == 0 ? 128 : meta[13]))
+                  + 3000.0 * n_ring + 2.0e5;
     power_up();
     wait_sweep();
 
@@ -903,7 +941,7 @@ module otranto_tb;
     while (index < n_ring || samples_driven < n_samples) begin
       at_sample = index < n_ring ? longint'(ring_entries[index][111:80]) : longint'(n_samples);
       delay = index < n_ring && ring_entries[index][79:72] == OP_WRITE ? longint'(ring_entries[index][31:0]) : 0;
-      target = longint'(first_sample_cycle) + at_sample * spacing + delay;
+      target = sample_cycle(at_sample) + delay;
       if (index < n_ring && samples_driven > at_sample && longint'(cycle) >= target) begin
         if (delay != 0 && longint'(cycle) > target + 12)
           fail($sformatf("ring entry %0d started %0d clk cycles late", index, longint'(cycle) - target));
@@ -2078,10 +2116,47 @@ module otranto_tb;
     ring_write(ADDR_CONTROL, 32'd2);
   endtask
 
+  // testbench state as at the start, between the runs of a list
+  task automatic clear_run_state();
+    time_free = 1'b0;
+    idle_random = 1'b0;
+    clk_hold = 1'b0;
+    ready_direct = 1'b0;
+    ready_low_256 = 0;
+    rec_ready = 1'b1;
+    smp_valid = 1'b0;
+    housekeeping_loose = 1'b0;
+    housekeeping_status = STATUS_SWEEP;
+    housekeeping_status_mask = 32'hFFFF_FFFF;
+    housekeeping_overrun = '0;
+    model_run = 1'b0;
+    streaming = 1'b0;
+    stream_wait = 0;
+    samples_driven = 0;
+    gap_index = 0;
+    n_gaps = 0;
+    lanes_bound = 0;
+    records_matched = 0;
+    records_correct = 0;
+    poll_count = 0;
+    polls_all_busy = 0;
+    concurrent_bursts = 0;
+  endtask
+
   // main
+  // +case names one run, or several separated by commas that run in order in one simulation
+  string run_names [$];
+
   initial begin
+    int start;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
+    start = 0;
+    for (int n = 0; n <= case_name.len(); n++)
+      if (n == case_name.len() || case_name[n] == ",") begin
+        run_names.push_back(case_name.substr(start, n - 1));
+        start = n + 1;
+      end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2099,17 +2174,24 @@ module otranto_tb;
     ring_rst_n = 1'b0;
     start_clocks();
     @(posedge ring_clk);
-    case (case_name)
-      "records": run_records();
-      "resets": run_resets();
-      "registers": run_registers();
-      "status_flags": run_status_flags();
-      "status_meet": run_status_meet();
-      default: run_model();
-    endcase
-    ring_idle(8);
-    if (record_index != 0)
-      fail("record left incomplete at the end of the run");
+    foreach (run_names[r]) begin
+      run_name = run_names[r];
+      if (r > 0) begin
+        note($sformatf("run %s", run_name));
+        clear_run_state();
+      end
+      case (run_name)
+        "records": run_records();
+        "resets": run_resets();
+        "registers": run_registers();
+        "status_flags": run_status_flags();
+        "status_meet": run_status_meet();
+        default: run_model();
+      endcase
+      ring_idle(8);
+      if (record_index != 0)
+        fail("record left incomplete at the end of the run");
+    end
     finish_run();
   end
 
