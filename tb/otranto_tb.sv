@@ -535,6 +535,7 @@ module otranto_tb;
   logic [39:0] housekeeping_window_low [0:15];
   logic [39:0] housekeeping_window_high [0:15];
   int unsigned housekeeping_sent_at_request [0:15];
+  int unsigned housekeeping_sent_slack = 1;
   logic [31:0] housekeeping_status = STATUS_SWEEP;
   logic [31:0] housekeeping_status_mask = 32'hFFFF_FFFF;
   logic [15:0] housekeeping_overrun = '0;
@@ -589,7 +590,7 @@ module otranto_tb;
     end
     if (word1[63:48] !== housekeeping_overrun)
       fail($sformatf("housekeeping OVERRUN %0d, expected %0d", word1[63:48], housekeeping_overrun));
-    if (word1[47:32] < housekeeping_sent_at_request[slot] || word1[47:32] > housekeeping_sent_at_request[slot] + 1)
+    if (word1[47:32] < housekeeping_sent_at_request[slot] || word1[47:32] > housekeeping_sent_at_request[slot] + housekeeping_sent_slack)
       fail($sformatf("housekeeping records sent %0d, %0d were sent before the request", word1[47:32], housekeeping_sent_at_request[slot]));
     if (word2[63:24] < housekeeping_window_low[slot] || word2[63:24] > housekeeping_window_high[slot])
       fail($sformatf("housekeeping time %0d outside the request window %0d to %0d", word2[63:24], housekeeping_window_low[slot], housekeeping_window_high[slot]));
@@ -1075,6 +1076,68 @@ module otranto_tb;
     check_register(ADDR_RECORDS, records_since_reset, "records sent after the cuts");
     if (records_cut != 6)
       fail($sformatf("%0d cut records, expected 6", records_cut));
+  endtask
+
+  // housekeeping run: requests while the record queue is full
+  // a request may be held at the crossing until the queue has room, so the time window of each one
+  // reaches past the release of rec_ready by one access for every request ahead of it
+  task automatic run_hk_queue_full();
+    int count;
+    int unsigned first;
+    int unsigned logged;
+    logic [39:0] release_time;
+    logic [31:0] value;
+    time_free = 1'b1;
+    idle_random = 1'b1;
+    watchdog_ns = $realtime + 2.0e6;
+    power_up();
+    wait_sweep();
+    housekeeping_status = STATUS_SWEEP;
+    housekeeping_overrun = 16'd0;
+
+    for (int trial = 0; trial < 6; trial++) begin
+      count = 4 + trial % 3;
+      if (trial == 3) begin
+        ring_write(ADDR_CONTROL, 32'd1);
+        ring_idle(12);
+        housekeeping_status = STATUS_SWEEP | STATUS_ENABLED;
+      end
+      housekeeping_sent_slack = count;
+      first = housekeeping_requested;
+      logged = hk_log_count;
+
+      // writes against a stopped consumer, back to back, 40 cycles apart or at random spacing
+      ready_direct = 1'b1;
+      @(negedge clk);
+      rec_ready = 1'b0;
+      for (int n = 0; n < count; n++) begin
+        if (n > 0)
+          ring_idle(trial == 0 ? 0 : trial == 1 ? 40 : random_below(41));
+        request_housekeeping();
+      end
+      ring_idle(24);
+
+      // the consumer takes words again
+      release_time = time_count;
+      for (int unsigned n = first; n < housekeeping_requested; n++)
+        if (housekeeping_window_high[n % 16] < release_time + 40'(120 + 40 * (n - first)))
+          housekeeping_window_high[n % 16] = release_time + 40'(120 + 40 * (n - first));
+      @(negedge clk);
+      rec_ready = 1'b1;
+      wait_housekeeping($sformatf("%0d requests against a full record queue", count));
+      ready_direct = 1'b0;
+      for (int unsigned n = logged + 1; n < hk_log_count; n++)
+        if (hk_log_time[n % 64] <= hk_log_time[(n - 1) % 64])
+          fail($sformatf("housekeeping record %0d of a burst has time %0d, the one before it %0d",
+                         n - logged, hk_log_time[n % 64], hk_log_time[(n - 1) % 64]));
+      ring_idle(20);
+      if (hk_log_count - logged != count)
+        fail($sformatf("%0d housekeeping records for %0d requests", hk_log_count - logged, count));
+      check_register(ADDR_RECORDS, records_since_reset, "RECORDS after requests against a full queue");
+      check_register(ADDR_RING_DROPS, 32'd0, "RING_DROPS after requests against a full queue");
+    end
+    housekeeping_sent_slack = 1;
+    ring_write(ADDR_CONTROL, 32'd0);
   endtask
 
   // resets run
@@ -2129,6 +2192,7 @@ module otranto_tb;
     housekeeping_status = STATUS_SWEEP;
     housekeeping_status_mask = 32'hFFFF_FFFF;
     housekeeping_overrun = '0;
+    housekeeping_sent_slack = 1;
     model_run = 1'b0;
     streaming = 1'b0;
     stream_wait = 0;
@@ -2186,6 +2250,7 @@ module otranto_tb;
         "registers": run_registers();
         "status_flags": run_status_flags();
         "status_meet": run_status_meet();
+        "hk_queue_full": run_hk_queue_full();
         default: run_model();
       endcase
       ring_idle(8);
