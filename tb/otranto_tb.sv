@@ -1429,6 +1429,188 @@ module otranto_tb;
     ready_low_256 = 0;
   endtask
 
+  // reset commit run: a reset of one domain a little before the edge at which the other domain
+  // takes a crossing step
+  // with +define+CROSSING_PROBES the crossing's registers are watched inside the design and must
+  // change only at edges of their own clock; the sign-off bench keeps to the ports, where a
+  // zero-delay simulation shows an asynchronous clear only as a whole old or new value
+`ifdef CROSSING_PROBES
+  wire probe_access_active = dut.u_ring.u_crossing.access_active;
+  wire [7:0] probe_access_address = dut.u_ring.u_crossing.access_address;
+  wire [31:0] probe_access_data = dut.u_ring.u_crossing.access_data;
+  wire probe_access_done = dut.u_ring.u_registers.access_done;
+  wire probe_answered = dut.u_ring.u_crossing.answered;
+  wire [31:0] probe_read_data = dut.u_ring.u_crossing.read_data;
+  wire [15:0] probe_drops = dut.u_ring.u_crossing.drops;
+  bit probes_on = 1'b1;
+`else
+  logic probe_access_active = 1'b0;
+  logic probe_access_done = 1'b0;
+  logic probe_answered = 1'b0;
+  bit probes_on = 1'b0;
+`endif
+  bit core_side_watch = 1'b0;
+  bit ring_side_watch = 1'b0;
+  realtime clk_edge_time = 0;
+  realtime ring_edge_time = 0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+`ifdef CROSSING_PROBES
+  always @(probe_access_active or probe_access_address or probe_access_data)
+    if (core_side_watch && $realtime != clk_edge_time)
+      fail($sformatf("crossing core side changed %0.3f ns after a clk edge: access_active %b, access_address %02h, access_data %08h",
+                     $realtime - clk_edge_time, probe_access_active, probe_access_address, probe_access_data));
+
+  always @(probe_answered or probe_read_data or probe_drops)
+    if (ring_side_watch && $realtime != ring_edge_time)
+      fail($sformatf("crossing ring side changed %0.3f ns after a ring_clk edge: answered %b, read_data %08h, drops %0d",
+                     $realtime - ring_edge_time, probe_answered, probe_read_data, probe_drops));
+`endif
+
+  // lead of a reset ahead of the edge it aims at, in ns
+  function automatic real reset_lead(input int trial);
+    return trial % 4 == 0 ? 1.0 : trial % 4 == 1 ? 0.5 : trial % 4 == 2 ? 2.0 : 3.0;
+  endfunction
+
+  task automatic run_reset_commit();
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] threshold;
+    logic [31:0] drops_before;
+    logic [31:0] fifth;
+    int commits_met;
+    int answers_met;
+    int outcomes [0:1];
+    real lead;
+    time_free = 1'b1;
+    idle_random = 1'b1;
+    watchdog_ns = $realtime + 2.0e6;
+    power_up();
+    wait_sweep();
+
+    // ring reset before the clk edge of a FRAME_PERIOD write; trial 0 aims at the commit cycle
+    // through the probes, the others step the reset over the access one clk cycle at a time
+    commits_met = 0;
+    outcomes = '{0, 0};
+    for (int trial = 0; trial < 48; trial++) begin
+      bit met;
+      met = 1'b0;
+      lead = reset_lead(trial);
+      ring_write(ADDR_FRAME_PERIOD, 32'd1088);
+      ring_idle(12);
+      core_side_watch = 1'b1;
+      ring_write(ADDR_FRAME_PERIOD, 32'd2048);
+      if (trial == 0 && probes_on) begin
+        for (int n = 0; n < 200 && !met; n++) begin
+          @(posedge clk);
+          wait_ns(period_ns - lead);
+          met = probe_access_active === 1'b1 && probe_access_done === 1'b1;
+        end
+        if (!met)
+          fail("no commit cycle of the FRAME_PERIOD write within 200 clk cycles");
+      end else begin
+        repeat (trial + 1) @(posedge clk);
+        wait_ns(period_ns - lead);
+        met = probe_access_active === 1'b1 && probe_access_done === 1'b1;
+      end
+      commits_met += met;
+      ring_rst_n = 1'b0;
+      wait_ns(160.0 + random_below(40));
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      wait_core_awake();
+      core_side_watch = 1'b0;
+      ring_read(ADDR_FRAME_PERIOD, value);
+      if (value != 32'd1088 && value != 32'd2048)
+        fail($sformatf("FRAME_PERIOD %0d after a ring reset %0.1f ns before clk edge %0d of its write from 1088 to 2048",
+                       value, lead, trial));
+      else
+        outcomes[value == 32'd2048]++;
+    end
+    note($sformatf("ring reset at a FRAME_PERIOD write: %0d old, %0d new, %0d in the commit cycle", outcomes[0], outcomes[1], commits_met));
+    if (probes_on && commits_met == 0)
+      fail("no ring reset met the commit cycle of a write");
+    check_register(ADDR_CONTROL, 32'd0, "CONTROL after the ring resets");
+
+    // core reset before the ring_clk edge of a read's answer: RD_DATA holds the read before it or
+    // this one, whole
+    answers_met = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit met;
+      met = 1'b0;
+      lead = reset_lead(trial);
+      threshold = random32();
+      ring_write(ADDR_DET_THRESHOLD, threshold);
+      ring_idle(12);
+      ring_frame(OP_READ, ADDR_DET_THRESHOLD, random32());
+      ring_idle(30);
+      ring_side_watch = 1'b1;
+      ring_frame(OP_READ, ADDR_ID, random32());
+      if (trial == 0 && probes_on) begin
+        for (int n = 0; n < 40 && !met; n++) begin
+          @(posedge ring_clk);
+          wait_ns(40.0 - lead);
+          met = probe_answered === 1'b1;
+        end
+        if (!met)
+          fail("no answer to the ID read within 40 ring_clk cycles");
+      end else begin
+        repeat (trial) @(posedge ring_clk);
+        wait_ns(40.0 - lead);
+        met = probe_answered === 1'b1;
+      end
+      answers_met += met;
+      rst_n = 1'b0;
+      wait_ns(160.0 + random_below(40));
+      rst_n = 1'b1;
+      @(posedge ring_clk);
+      wait_core_awake();
+      ring_side_watch = 1'b0;
+      ring_read_pair(ADDR_ID, first, value);
+      if (first !== threshold && first !== id_value)
+        fail($sformatf("RD_DATA %08h after a core reset %0.1f ns before ring_clk edge %0d of a read's answer, expected %08h or %08h",
+                       first, lead, trial, threshold, id_value));
+      if (value !== id_value)
+        fail($sformatf("ID reads %08h after a core reset", value));
+    end
+    note($sformatf("core reset at a read's answer: %0d in the answer's cycle", answers_met));
+    if (probes_on && answers_met == 0)
+      fail("no core reset met the answer of a read");
+
+    // core reset before each ring_clk edge of a frame that finds the queue full
+    for (int trial = 0; trial < 8; trial++) begin
+      lead = reset_lead(trial);
+      ring_read(ADDR_RING_DROPS, drops_before);
+      stop_core_clock();
+      for (int n = 0; n < 4; n++)
+        ring_write(ADDR_CAPTURE, 32'd9 + n);
+      fifth = 32'd13 + trial % 2;
+      ring_side_watch = 1'b1;
+      fork
+        begin
+          repeat (trial) @(posedge ring_clk);
+          wait_ns(40.0 - lead);
+          rst_n = 1'b0;
+          wait_ns(170.0);
+          rst_n = 1'b1;
+        end
+      join_none
+      ring_write(ADDR_CAPTURE, fifth);
+      restart_core_clock();
+      wait_core_awake();
+      ring_side_watch = 1'b0;
+      ring_read(ADDR_RING_DROPS, value);
+      if (value != drops_before && value != drops_before + 1)
+        fail($sformatf("RING_DROPS %0d after a core reset %0.1f ns before ring_clk edge %0d of a frame at a full queue, %0d before",
+                       value, lead, trial, drops_before));
+      ring_read(ADDR_CAPTURE, value);
+      if (value != 32'd8 && value != fifth)
+        fail($sformatf("CAPTURE %0d after a core reset emptied the queue, expected 8 or %0d", value, fifth));
+    end
+  endtask
+
   // registers run
   task automatic run_registers();
     logic [31:0] value;
@@ -2251,6 +2433,7 @@ module otranto_tb;
         "status_flags": run_status_flags();
         "status_meet": run_status_meet();
         "hk_queue_full": run_hk_queue_full();
+        "reset_commit": run_reset_commit();
         default: run_model();
       endcase
       ring_idle(8);
