@@ -93,7 +93,7 @@ def uncorrectable_positions(rng, code, bits, first, count):
             return positions
 
 
-def build_signal(n, emitters, seed):
+def build_signal(n, emitters, seed, noise=NOISE):
     rng = random.Random(seed)
     signal = np.zeros(n, dtype=complex)
     for e in emitters:
@@ -117,7 +117,7 @@ def build_signal(n, emitters, seed):
         e.sent = beacon.flip(bits, positions)
         e.positions = sorted(positions)
         beacon.add_beacon(signal, e.start, frequency, e.amplitude, e.sent, phase)
-    return beacon.quantize(signal, NOISE, seed + 1)
+    return beacon.quantize(signal, noise, seed + 1)
 
 
 def make_model(i, q, cic_fault=None):
@@ -125,11 +125,11 @@ def make_model(i, q, cic_fault=None):
                       threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS, cic_fault=cic_fault)
 
 
-def setup_entries(frame_period=FRAME_PERIOD, det_frames=DET_FRAMES):
+def setup_entries(frame_period=FRAME_PERIOD, det_frames=DET_FRAMES, threshold=THRESHOLD):
     return [
         (0, WRITE, 0x05, frame_period, 0),
         (0, WRITE, 0x06, det_frames, 0),
-        (0, WRITE, 0x07, THRESHOLD, 0),
+        (0, WRITE, 0x07, threshold, 0),
         (0, WRITE, 0x08, CAPTURE, 0),
         (0, WRITE, 0x09, PLL_GAINS, 0),
         (0, WRITE, 0x01, CONTROL_ENABLE, 0),
@@ -212,7 +212,7 @@ def lane_status_mask(model, t, lane):
     return 0x1FFF000B if value & 8 else 0x1FFF000F
 
 
-def write_case(name, samples_i, samples_q, entries, records, meta_words):
+def write_case(name, samples_i, samples_q, entries, records, meta_words, gaps=()):
     folder = os.path.join(ROOT, name)
     os.makedirs(folder, exist_ok=True)
     meta = [len(samples_i), SPACING, (T0 >> 32) & 0xFF, T0 & 0xFFFFFFFF, len(entries), len(records)]
@@ -228,6 +228,9 @@ def write_case(name, samples_i, samples_q, entries, records, meta_words):
     with open(os.path.join(folder, "expected.hex"), "w") as f:
         for record in records:
             f.write("".join("%016x\n" % w for w in record))
+    if gaps:
+        with open(os.path.join(folder, "gaps.hex"), "w") as f:
+            f.write("".join("%08x%08x\n" % (at, cycles) for at, cycles in gaps))
 
 
 def write_twiddle():
@@ -747,6 +750,162 @@ def case_replay():
     return model, i, q, emitters, entries, problems, [11, 0, 0, 700, tolerance, mask], extra
 
 
+# disable_cut_frame
+
+CUT_PERIOD = 1024
+CUT_POINTS = [300, 850, 150]
+CUT_NOISE = 4000
+CUT_CANDIDATES = 30
+CUT_TAIL = 16
+# clk cycles before the first sample after a re-enable, and before a frame's first sample, where
+# the frame before it must have been transformed and searched
+ENABLE_GAP = 2048
+FRAME_GAP = 16400
+CONTROL_DISABLE = 0x2
+
+STATUS = 0x02
+CAND_COUNT = 0x0F
+PEAK_BIN = 0x10
+PEAK_POWER = 0x11
+
+
+def frame_power(xr, xi, table):
+    re, im = om.fft1024(xr, xi, table)
+    return re * re + im * im
+
+
+def frame_search(xr, xi, table, threshold):
+    return om.search(frame_power(xr, xi, table), threshold)[0]
+
+
+def case_disable_cut_frame():
+    """frames cut by a disable, each followed by a whole frame of new samples"""
+    table = om.twiddle_from_words(om.twiddle_words())
+    n = sum(CUT_POINTS) + len(CUT_POINTS) * CUT_PERIOD + CUT_TAIL
+    i, q = beacon.quantize(np.zeros(n, dtype=complex), CUT_NOISE, 71)
+    cuts = []
+    gaps = []
+    position = 0
+    for number, cut in enumerate(CUT_POINTS):
+        if number > 0:
+            gaps.append((position, FRAME_GAP))
+        whole = position + cut
+        gaps.append((whole, ENABLE_GAP))
+        cuts.append((position, cut, whole))
+        position = whole + CUT_PERIOD
+    gaps.append((position, FRAME_GAP))
+
+    # the threshold leaves some 30 candidates in the first whole frame
+    first = cuts[0][2]
+    power = frame_power(i[first:first + 1024], q[first:first + 1024], table)
+    peaks = (power > np.roll(power, 1)) & (power >= np.roll(power, -1))
+    threshold = int(np.sort(power[peaks])[::-1][CUT_CANDIDATES - 1])
+
+    entries = []
+    problems = []
+    lines = []
+    for number, (start, cut, whole) in enumerate(cuts):
+        entries.append((whole - 1, WRITE, 0x01, CONTROL_DISABLE, 0))
+        entries.append((whole - 1, WRITE, 0x01, CONTROL_ENABLE, 0))
+        expected = frame_search(i[whole:whole + 1024], q[whole:whole + 1024], table, threshold)
+        count, peak_bin, peak_power = om.peak_registers(expected)
+        if not 8 <= count <= 60:
+            problems.append("frame after cut %d has %d candidates" % (number, count))
+        # the cut frame completed with new samples, as release 1.2 transforms it
+        mixed_i = np.concatenate([i[start:start + cut], i[whole:whole + 1024 - cut]])
+        mixed_q = np.concatenate([q[start:start + cut], q[whole:whole + 1024 - cut]])
+        wrong = om.peak_registers(frame_search(mixed_i, mixed_q, table, threshold))
+        if wrong[1:] == (peak_bin, peak_power):
+            problems.append("cut %d: the completed cut frame gives the same peak" % number)
+        read_at = whole + CUT_PERIOD
+        entries += [
+            (read_at, READ, PEAK_BIN, peak_bin, 0x1FFF),
+            (read_at, READ, PEAK_POWER, peak_power, 0xFFFFFFFF),
+            (read_at, READ, CAND_COUNT, count, 0x7F),
+            (read_at, READ, STATUS, 0, om.FFT_LATE),
+        ]
+        lines.append("cut after %d samples at %d: %d candidates, PEAK_BIN %03x, PEAK_POWER %d; completed cut frame "
+                     "%d, %03x, %d" % (cut, start, count, peak_bin, peak_power, wrong[0], wrong[1], wrong[2]))
+    entries.sort(key=lambda entry: entry[0])
+    setup = setup_entries(CUT_PERIOD, 1, threshold)
+    return {"i": i, "q": q, "setup": setup, "entries": entries, "records": [], "gaps": gaps,
+            "meta": [3, 0, 0, 0, 0, 0, 0, 0, len(gaps), 0], "problems": problems,
+            "lines": ["threshold %d" % threshold] + lines}
+
+
+# beacon_follows and beacon_lines
+
+BEACON_PERIOD = 2048
+
+
+def frame_gaps(n, period=BEACON_PERIOD):
+    return [(start, FRAME_GAP) for start in range(period, n, period)]
+
+
+def beacon_run(i, q, threshold):
+    model = om.Otranto(i, q, t0=T0, lanes=LANES, frame_period=BEACON_PERIOD, det_frames=1, threshold=threshold,
+                       capture=CAPTURE, pll_gains=PLL_GAINS)
+    model.run()
+    return model
+
+
+def beacon_case(emitters, i, q, threshold, problems, meta):
+    """trims the stream after the last record and checks that the trimmed run gives the same records"""
+    model = beacon_run(i, q, threshold)
+    problems = problems + check_bursts(model, emitters)
+    beacons = [e for e in emitters if e.kind == "beacon"]
+    if len(model.records) != len(beacons):
+        problems.append("%d records for %d beacons" % (len(model.records), len(beacons)))
+    result = {"model": model, "emitters": emitters, "problems": problems, "meta": meta, "lines": [],
+              "i": i, "q": q, "records": model.records}
+    if problems:
+        return result
+    n = last_record(model) + TAIL
+    trimmed = beacon_run(i[:n], q[:n], threshold)
+    if trimmed.records != model.records:
+        problems.append("the trimmed stream gives other records")
+    gaps = frame_gaps(n)
+    result.update(model=trimmed, i=i[:n], q=q[:n], records=trimmed.records, gaps=gaps,
+                  setup=setup_entries(BEACON_PERIOD, 1, threshold), entries=[])
+    result["meta"] = meta[:8] + [len(gaps), meta[9]]
+    return result
+
+
+FOLLOW_THRESHOLD = 4000000
+FOLLOW_DELAY = 400
+
+
+def case_beacon_follows():
+    """beacon B starts a few hundred samples after beacon A's last one, 0.3 bin from it"""
+    a = Emitter("A", 1200, 230, 0.8, 5000, long_message=False)
+    b = Emitter("B", a.start + burst_samples(False) + FOLLOW_DELAY, 230, 3.2, 5000, long_message=False, errors1=1)
+    n = b.start + burst_samples(False) + 3 * BEACON_PERIOD
+    i, q = build_signal(n, [a, b], 81)
+    return beacon_case([a, b], i, q, FOLLOW_THRESHOLD, [], [3, 0, 0, 0, 0, 0, 0, 0, 0, 0])
+
+
+LINES_THRESHOLD = 0x00100000
+LINES_NOISE = 20
+LINES_POLL = 256
+
+
+def case_beacon_lines():
+    """one strong beacon, whose bit-sync lines reach the capture range, takes one lane"""
+    e = Emitter("S", 600, 150, 3.2, 9000, long_message=False)
+    n = e.start + burst_samples(False) + 3 * BEACON_PERIOD
+    i, q = build_signal(n, [e], 91, noise=0)
+    rng = np.random.default_rng(92)
+    i = np.clip(i + rng.integers(-LINES_NOISE, LINES_NOISE + 1, n), -32768, 32767)
+    q = np.clip(q + rng.integers(-LINES_NOISE, LINES_NOISE + 1, n), -32768, 32767)
+    probe = beacon_run(i, q, LINES_THRESHOLD)
+    problems = []
+    lanes_used = sorted(set(b["lane"] for b in probe.bursts()))
+    if len(probe.bursts()) != 1 or max_busy(probe) > 1:
+        problems.append("%d assignments on lanes %s, at most %d lanes busy" % (
+            len(probe.bursts()), lanes_used, max_busy(probe)))
+    return beacon_case([e], i, q, LINES_THRESHOLD, problems, [3, 0, LINES_POLL, 0, 0, 0, 0, 0, 0, 1])
+
+
 SETUPS = {"twiddle": (TWIDDLE_PERIOD, TWIDDLE_FRAMES)}
 
 CASES = {
@@ -756,7 +915,33 @@ CASES = {
     "collide": case_collide,
     "late": case_late,
     "replay": case_replay,
+    "disable_cut_frame": case_disable_cut_frame,
+    "beacon_follows": case_beacon_follows,
+    "beacon_lines": case_beacon_lines,
 }
+
+
+def write_stream_case(name, result, elapsed, check_only):
+    """cases with stream gaps; the case is written only where the model's outcome is the intended one"""
+    model = result.get("model")
+    problems = result["problems"]
+    if model is not None:
+        summary(name, model, result["emitters"], elapsed)
+        if model.records and last_record(model) >= len(result["i"]):
+            problems.append("the stream ends before its last record")
+    else:
+        print("== %s: %d samples, %d gaps, %.1f s" % (name, len(result["i"]), len(result["gaps"]), elapsed))
+    for line in result["lines"]:
+        print("   " + line)
+    if problems:
+        for p in problems:
+            print("   FAIL " + p)
+        print("   %s not written: the model's outcome is not the one the case stands for" % name)
+        return False
+    if not check_only:
+        write_case(name, result["i"], result["q"], result["setup"] + result["entries"], result["records"],
+                   result["meta"], result["gaps"])
+    return True
 
 
 def main():
@@ -774,6 +959,10 @@ def main():
     for name in args.cases:
         begin = time.time()
         result = CASES[name]()
+        if isinstance(result, dict):
+            if not write_stream_case(name, result, time.time() - begin, args.check):
+                failed.append(name)
+            continue
         model, i, q, emitters, entries, problems, meta_words = result[:7]
         extra = result[7] if len(result) > 7 else ""
         elapsed = time.time() - begin
