@@ -82,7 +82,8 @@
       "+case=bitsync",
       "+case=collide",
       "+case=status_flags",
-      "+case=status_meet"
+      "+case=status_meet",
+      "+case=hk_queue_full,reset_commit,disable_cut_frame,beacon_follows,beacon_lines"
     ]
   },
   "spec": "doc/spec.rst",
