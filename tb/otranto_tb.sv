@@ -4,6 +4,7 @@ module otranto_tb;
   localparam int MAX_SAMPLES = 1 << 19;
   localparam int MAX_RING = 1 << 14;
   localparam int MAX_RECORDS = 512;
+  localparam int MAX_GAPS = 1024;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -93,6 +94,7 @@ module otranto_tb;
 
   // run control
   string case_name = "";
+  string run_name = "";
   int unsigned seed = 1;
   real period_ns = 7.843;
   int ring_phase_ps = 0;
@@ -533,6 +535,7 @@ module otranto_tb;
   logic [39:0] housekeeping_window_low [0:15];
   logic [39:0] housekeeping_window_high [0:15];
   int unsigned housekeeping_sent_at_request [0:15];
+  int unsigned housekeeping_sent_slack = 1;
   logic [31:0] housekeeping_status = STATUS_SWEEP;
   logic [31:0] housekeeping_status_mask = 32'hFFFF_FFFF;
   logic [15:0] housekeeping_overrun = '0;
@@ -587,7 +590,7 @@ module otranto_tb;
     end
     if (word1[63:48] !== housekeeping_overrun)
       fail($sformatf("housekeeping OVERRUN %0d, expected %0d", word1[63:48], housekeeping_overrun));
-    if (word1[47:32] < housekeeping_sent_at_request[slot] || word1[47:32] > housekeeping_sent_at_request[slot] + 1)
+    if (word1[47:32] < housekeeping_sent_at_request[slot] || word1[47:32] > housekeeping_sent_at_request[slot] + housekeeping_sent_slack)
       fail($sformatf("housekeeping records sent %0d, %0d were sent before the request", word1[47:32], housekeeping_sent_at_request[slot]));
     if (word2[63:24] < housekeeping_window_low[slot] || word2[63:24] > housekeeping_window_high[slot])
       fail($sformatf("housekeeping time %0d outside the request window %0d to %0d", word2[63:24], housekeeping_window_low[slot], housekeeping_window_high[slot]));
@@ -625,8 +628,13 @@ module otranto_tb;
   logic [111:0] ring_entries [0:MAX_RING-1];
   logic [63:0] expected_words [0:4*MAX_RECORDS-1];
   logic [31:0] twiddle [0:255];
+  logic [63:0] gap_entries [0:MAX_GAPS-1];
   bit expected_matched [0:MAX_RECORDS-1];
   int n_samples = 0;
+  int n_gaps = 0;
+  int gap_index = 0;
+  longint gap_cycles = 0;
+  int lanes_bound = 0;
   int spacing = 16;
   logic [39:0] time_base = '0;
   int n_ring = 0;
@@ -703,7 +711,7 @@ module otranto_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {"tests/cases/", run_name, "/"};
     for (int w = 0; w < 16; w++)
       meta[w] = 32'hFFFF_FFFF;
     $readmemh({folder, "meta.hex"}, meta);
@@ -720,7 +728,9 @@ module otranto_tb;
     ready_low_256 = meta[7];
     freq_tolerance = meta[10];
     word0_ignore = meta[11];
-    if (n_samples > MAX_SAMPLES || n_ring > MAX_RING || n_expected > MAX_RECORDS) begin
+    n_gaps = meta[14];
+    lanes_bound = meta[15];
+    if (n_samples > MAX_SAMPLES || n_ring > MAX_RING || n_expected > MAX_RECORDS || n_gaps > MAX_GAPS) begin
       fail("case larger than the testbench's arrays");
       return;
     end
@@ -747,6 +757,18 @@ module otranto_tb;
       $readmemh("tests/cases/twiddle.hex", twiddle);
       if ($isunknown(twiddle[255]))
         fail("tests/cases/twiddle.hex missing or short");
+    end
+    gap_cycles = 0;
+    if (n_gaps > 0) begin
+      gap_entries[n_gaps-1] = 'x;
+      $readmemh({folder, "gaps.hex"}, gap_entries, 0, n_gaps - 1);
+      if ($isunknown(gap_entries[n_gaps-1]))
+        fail($sformatf("%sgaps.hex has fewer than %0d lines", folder, n_gaps));
+      for (int g = 0; g < n_gaps; g++) begin
+        if (gap_entries[g][63:32] == 0 || gap_entries[g][31:0] == 0 || (g > 0 && gap_entries[g][63:32] <= gap_entries[g-1][63:32]))
+          fail($sformatf("%sgaps.hex line %0d: %016h", folder, g + 1, gap_entries[g]));
+        gap_cycles += gap_entries[g][31:0];
+      end
     end
     for (int r = 0; r < MAX_RECORDS; r++)
       expected_matched[r] = 1'b0;
@@ -810,6 +832,9 @@ module otranto_tb;
     logic [31:0] value;
     ring_read(ADDR_STATUS, value);
     poll_count++;
+    if (lanes_bound > 0 && $countones(value[25:16]) > lanes_bound)
+      fail($sformatf("STATUS %08h after sample %0d shows %0d lanes busy, at most %0d expected",
+                     value, samples_driven, $countones(value[25:16]), lanes_bound));
     if ((value[25:16] | ~10'((1 << lanes) - 1)) == 10'h3FF) begin
       polls_all_busy++;
       for (int l = 0; l < lanes; l++)
@@ -841,6 +866,10 @@ module otranto_tb;
       if (stream_wait > 0) begin
         smp_valid = 1'b0;
         stream_wait--;
+      end else if (gap_index < n_gaps && gap_entries[gap_index][63:32] == samples_driven) begin
+        smp_valid = 1'b0;
+        stream_wait = gap_entries[gap_index][31:0] - 1;
+        gap_index++;
       end else if (samples_driven < n_samples) begin
         smp_valid = 1'b1;
         smp_i = samples[samples_driven][31:16];
@@ -859,6 +888,15 @@ module otranto_tb;
       end
     end
 
+  // clk cycle in which a sample is driven, counting the gaps before it
+  function automatic longint sample_cycle(input longint index);
+    longint result;
+    result = longint'(first_sample_cycle) + index * spacing;
+    for (int g = 0; g < n_gaps && longint'(gap_entries[g][63:32]) <= index; g++)
+      result += longint'(gap_entries[g][31:0]);
+    return result;
+  endfunction
+
   task automatic run_model();
     int index;
     int poll_interval;
@@ -875,7 +913,8 @@ module otranto_tb;
       return;
     poll_interval = meta[8];
     drain = meta[12] == 0 ? 20000 : meta[12];
-    watchdog_ns = period_ns * (real'(n_samples) * spacing + 1024.0 * (meta[13] == 0 ? 128 : meta[13])) + 3000.0 * n_ring + 2.0e5;
+    watchdog_ns = $realtime + period_ns * (real'(n_samples) * spacing + real'(gap_cycles) + 1024.0 * (meta[13] == 0 ? 128 : meta[13]))
+                  + 3000.0 * n_ring + 2.0e5;
     power_up();
     wait_sweep();
 
@@ -903,7 +942,7 @@ module otranto_tb;
     while (index < n_ring || samples_driven < n_samples) begin
       at_sample = index < n_ring ? longint'(ring_entries[index][111:80]) : longint'(n_samples);
       delay = index < n_ring && ring_entries[index][79:72] == OP_WRITE ? longint'(ring_entries[index][31:0]) : 0;
-      target = longint'(first_sample_cycle) + at_sample * spacing + delay;
+      target = sample_cycle(at_sample) + delay;
       if (index < n_ring && samples_driven > at_sample && longint'(cycle) >= target) begin
         if (delay != 0 && longint'(cycle) > target + 12)
           fail($sformatf("ring entry %0d started %0d clk cycles late", index, longint'(cycle) - target));
@@ -1037,6 +1076,68 @@ module otranto_tb;
     check_register(ADDR_RECORDS, records_since_reset, "records sent after the cuts");
     if (records_cut != 6)
       fail($sformatf("%0d cut records, expected 6", records_cut));
+  endtask
+
+  // housekeeping run: requests while the record queue is full
+  // a request may be held at the crossing until the queue has room, so the time window of each one
+  // reaches past the release of rec_ready by one access for every request ahead of it
+  task automatic run_hk_queue_full();
+    int count;
+    int unsigned first;
+    int unsigned logged;
+    logic [39:0] release_time;
+    logic [31:0] value;
+    time_free = 1'b1;
+    idle_random = 1'b1;
+    watchdog_ns = $realtime + 2.0e6;
+    power_up();
+    wait_sweep();
+    housekeeping_status = STATUS_SWEEP;
+    housekeeping_overrun = 16'd0;
+
+    for (int trial = 0; trial < 6; trial++) begin
+      count = 4 + trial % 3;
+      if (trial == 3) begin
+        ring_write(ADDR_CONTROL, 32'd1);
+        ring_idle(12);
+        housekeeping_status = STATUS_SWEEP | STATUS_ENABLED;
+      end
+      housekeeping_sent_slack = count;
+      first = housekeeping_requested;
+      logged = hk_log_count;
+
+      // writes against a stopped consumer, back to back, 40 cycles apart or at random spacing
+      ready_direct = 1'b1;
+      @(negedge clk);
+      rec_ready = 1'b0;
+      for (int n = 0; n < count; n++) begin
+        if (n > 0)
+          ring_idle(trial == 0 ? 0 : trial == 1 ? 40 : random_below(41));
+        request_housekeeping();
+      end
+      ring_idle(24);
+
+      // the consumer takes words again
+      release_time = time_count;
+      for (int unsigned n = first; n < housekeeping_requested; n++)
+        if (housekeeping_window_high[n % 16] < release_time + 40'(120 + 40 * (n - first)))
+          housekeeping_window_high[n % 16] = release_time + 40'(120 + 40 * (n - first));
+      @(negedge clk);
+      rec_ready = 1'b1;
+      wait_housekeeping($sformatf("%0d requests against a full record queue", count));
+      ready_direct = 1'b0;
+      for (int unsigned n = logged + 1; n < hk_log_count; n++)
+        if (hk_log_time[n % 64] <= hk_log_time[(n - 1) % 64])
+          fail($sformatf("housekeeping record %0d of a burst has time %0d, the one before it %0d",
+                         n - logged, hk_log_time[n % 64], hk_log_time[(n - 1) % 64]));
+      ring_idle(20);
+      if (hk_log_count - logged != count)
+        fail($sformatf("%0d housekeeping records for %0d requests", hk_log_count - logged, count));
+      check_register(ADDR_RECORDS, records_since_reset, "RECORDS after requests against a full queue");
+      check_register(ADDR_RING_DROPS, 32'd0, "RING_DROPS after requests against a full queue");
+    end
+    housekeeping_sent_slack = 1;
+    ring_write(ADDR_CONTROL, 32'd0);
   endtask
 
   // resets run
@@ -1326,6 +1427,188 @@ module otranto_tb;
     for (int n = 0; n < 3; n++)
       housekeeping_record("record at the end");
     ready_low_256 = 0;
+  endtask
+
+  // reset commit run: a reset of one domain a little before the edge at which the other domain
+  // takes a crossing step
+  // with +define+CROSSING_PROBES the crossing's registers are watched inside the design and must
+  // change only at edges of their own clock; the sign-off bench keeps to the ports, where a
+  // zero-delay simulation shows an asynchronous clear only as a whole old or new value
+`ifdef CROSSING_PROBES
+  wire probe_access_active = dut.u_ring.u_crossing.access_active;
+  wire [7:0] probe_access_address = dut.u_ring.u_crossing.access_address;
+  wire [31:0] probe_access_data = dut.u_ring.u_crossing.access_data;
+  wire probe_access_done = dut.u_ring.u_registers.access_done;
+  wire probe_answered = dut.u_ring.u_crossing.answered;
+  wire [31:0] probe_read_data = dut.u_ring.u_crossing.read_data;
+  wire [15:0] probe_drops = dut.u_ring.u_crossing.drops;
+  bit probes_on = 1'b1;
+`else
+  logic probe_access_active = 1'b0;
+  logic probe_access_done = 1'b0;
+  logic probe_answered = 1'b0;
+  bit probes_on = 1'b0;
+`endif
+  bit core_side_watch = 1'b0;
+  bit ring_side_watch = 1'b0;
+  realtime clk_edge_time = 0;
+  realtime ring_edge_time = 0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+`ifdef CROSSING_PROBES
+  always @(probe_access_active or probe_access_address or probe_access_data)
+    if (core_side_watch && $realtime != clk_edge_time)
+      fail($sformatf("crossing core side changed %0.3f ns after a clk edge: access_active %b, access_address %02h, access_data %08h",
+                     $realtime - clk_edge_time, probe_access_active, probe_access_address, probe_access_data));
+
+  always @(probe_answered or probe_read_data or probe_drops)
+    if (ring_side_watch && $realtime != ring_edge_time)
+      fail($sformatf("crossing ring side changed %0.3f ns after a ring_clk edge: answered %b, read_data %08h, drops %0d",
+                     $realtime - ring_edge_time, probe_answered, probe_read_data, probe_drops));
+`endif
+
+  // lead of a reset ahead of the edge it aims at, in ns
+  function automatic real reset_lead(input int trial);
+    return trial % 4 == 0 ? 1.0 : trial % 4 == 1 ? 0.5 : trial % 4 == 2 ? 2.0 : 3.0;
+  endfunction
+
+  task automatic run_reset_commit();
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] threshold;
+    logic [31:0] drops_before;
+    logic [31:0] fifth;
+    int commits_met;
+    int answers_met;
+    int outcomes [0:1];
+    real lead;
+    time_free = 1'b1;
+    idle_random = 1'b1;
+    watchdog_ns = $realtime + 2.0e6;
+    power_up();
+    wait_sweep();
+
+    // ring reset before the clk edge of a FRAME_PERIOD write; trial 0 aims at the commit cycle
+    // through the probes, the others step the reset over the access one clk cycle at a time
+    commits_met = 0;
+    outcomes = '{0, 0};
+    for (int trial = 0; trial < 48; trial++) begin
+      bit met;
+      met = 1'b0;
+      lead = reset_lead(trial);
+      ring_write(ADDR_FRAME_PERIOD, 32'd1088);
+      ring_idle(12);
+      core_side_watch = 1'b1;
+      ring_write(ADDR_FRAME_PERIOD, 32'd2048);
+      if (trial == 0 && probes_on) begin
+        for (int n = 0; n < 200 && !met; n++) begin
+          @(posedge clk);
+          wait_ns(period_ns - lead);
+          met = probe_access_active === 1'b1 && probe_access_done === 1'b1;
+        end
+        if (!met)
+          fail("no commit cycle of the FRAME_PERIOD write within 200 clk cycles");
+      end else begin
+        repeat (trial + 1) @(posedge clk);
+        wait_ns(period_ns - lead);
+        met = probe_access_active === 1'b1 && probe_access_done === 1'b1;
+      end
+      commits_met += met;
+      ring_rst_n = 1'b0;
+      wait_ns(160.0 + random_below(40));
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      wait_core_awake();
+      core_side_watch = 1'b0;
+      ring_read(ADDR_FRAME_PERIOD, value);
+      if (value != 32'd1088 && value != 32'd2048)
+        fail($sformatf("FRAME_PERIOD %0d after a ring reset %0.1f ns before clk edge %0d of its write from 1088 to 2048",
+                       value, lead, trial));
+      else
+        outcomes[value == 32'd2048]++;
+    end
+    note($sformatf("ring reset at a FRAME_PERIOD write: %0d old, %0d new, %0d in the commit cycle", outcomes[0], outcomes[1], commits_met));
+    if (probes_on && commits_met == 0)
+      fail("no ring reset met the commit cycle of a write");
+    check_register(ADDR_CONTROL, 32'd0, "CONTROL after the ring resets");
+
+    // core reset before the ring_clk edge of a read's answer: RD_DATA holds the read before it or
+    // this one, whole
+    answers_met = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit met;
+      met = 1'b0;
+      lead = reset_lead(trial);
+      threshold = random32();
+      ring_write(ADDR_DET_THRESHOLD, threshold);
+      ring_idle(12);
+      ring_frame(OP_READ, ADDR_DET_THRESHOLD, random32());
+      ring_idle(30);
+      ring_side_watch = 1'b1;
+      ring_frame(OP_READ, ADDR_ID, random32());
+      if (trial == 0 && probes_on) begin
+        for (int n = 0; n < 40 && !met; n++) begin
+          @(posedge ring_clk);
+          wait_ns(40.0 - lead);
+          met = probe_answered === 1'b1;
+        end
+        if (!met)
+          fail("no answer to the ID read within 40 ring_clk cycles");
+      end else begin
+        repeat (trial) @(posedge ring_clk);
+        wait_ns(40.0 - lead);
+        met = probe_answered === 1'b1;
+      end
+      answers_met += met;
+      rst_n = 1'b0;
+      wait_ns(160.0 + random_below(40));
+      rst_n = 1'b1;
+      @(posedge ring_clk);
+      wait_core_awake();
+      ring_side_watch = 1'b0;
+      ring_read_pair(ADDR_ID, first, value);
+      if (first !== threshold && first !== id_value)
+        fail($sformatf("RD_DATA %08h after a core reset %0.1f ns before ring_clk edge %0d of a read's answer, expected %08h or %08h",
+                       first, lead, trial, threshold, id_value));
+      if (value !== id_value)
+        fail($sformatf("ID reads %08h after a core reset", value));
+    end
+    note($sformatf("core reset at a read's answer: %0d in the answer's cycle", answers_met));
+    if (probes_on && answers_met == 0)
+      fail("no core reset met the answer of a read");
+
+    // core reset before each ring_clk edge of a frame that finds the queue full
+    for (int trial = 0; trial < 8; trial++) begin
+      lead = reset_lead(trial);
+      ring_read(ADDR_RING_DROPS, drops_before);
+      stop_core_clock();
+      for (int n = 0; n < 4; n++)
+        ring_write(ADDR_CAPTURE, 32'd9 + n);
+      fifth = 32'd13 + trial % 2;
+      ring_side_watch = 1'b1;
+      fork
+        begin
+          repeat (trial) @(posedge ring_clk);
+          wait_ns(40.0 - lead);
+          rst_n = 1'b0;
+          wait_ns(170.0);
+          rst_n = 1'b1;
+        end
+      join_none
+      ring_write(ADDR_CAPTURE, fifth);
+      restart_core_clock();
+      wait_core_awake();
+      ring_side_watch = 1'b0;
+      ring_read(ADDR_RING_DROPS, value);
+      if (value != drops_before && value != drops_before + 1)
+        fail($sformatf("RING_DROPS %0d after a core reset %0.1f ns before ring_clk edge %0d of a frame at a full queue, %0d before",
+                       value, lead, trial, drops_before));
+      ring_read(ADDR_CAPTURE, value);
+      if (value != 32'd8 && value != fifth)
+        fail($sformatf("CAPTURE %0d after a core reset emptied the queue, expected 8 or %0d", value, fifth));
+    end
   endtask
 
   // registers run
@@ -2078,10 +2361,48 @@ module otranto_tb;
     ring_write(ADDR_CONTROL, 32'd2);
   endtask
 
+  // testbench state as at the start, between the runs of a list
+  task automatic clear_run_state();
+    time_free = 1'b0;
+    idle_random = 1'b0;
+    clk_hold = 1'b0;
+    ready_direct = 1'b0;
+    ready_low_256 = 0;
+    rec_ready = 1'b1;
+    smp_valid = 1'b0;
+    housekeeping_loose = 1'b0;
+    housekeeping_status = STATUS_SWEEP;
+    housekeeping_status_mask = 32'hFFFF_FFFF;
+    housekeeping_overrun = '0;
+    housekeeping_sent_slack = 1;
+    model_run = 1'b0;
+    streaming = 1'b0;
+    stream_wait = 0;
+    samples_driven = 0;
+    gap_index = 0;
+    n_gaps = 0;
+    lanes_bound = 0;
+    records_matched = 0;
+    records_correct = 0;
+    poll_count = 0;
+    polls_all_busy = 0;
+    concurrent_bursts = 0;
+  endtask
+
   // main
+  // +case names one run, or several separated by commas that run in order in one simulation
+  string run_names [$];
+
   initial begin
+    int start;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
+    start = 0;
+    for (int n = 0; n <= case_name.len(); n++)
+      if (n == case_name.len() || case_name[n] == ",") begin
+        run_names.push_back(case_name.substr(start, n - 1));
+        start = n + 1;
+      end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2099,17 +2420,26 @@ module otranto_tb;
     ring_rst_n = 1'b0;
     start_clocks();
     @(posedge ring_clk);
-    case (case_name)
-      "records": run_records();
-      "resets": run_resets();
-      "registers": run_registers();
-      "status_flags": run_status_flags();
-      "status_meet": run_status_meet();
-      default: run_model();
-    endcase
-    ring_idle(8);
-    if (record_index != 0)
-      fail("record left incomplete at the end of the run");
+    foreach (run_names[r]) begin
+      run_name = run_names[r];
+      if (r > 0) begin
+        note($sformatf("run %s", run_name));
+        clear_run_state();
+      end
+      case (run_name)
+        "records": run_records();
+        "resets": run_resets();
+        "registers": run_registers();
+        "status_flags": run_status_flags();
+        "status_meet": run_status_meet();
+        "hk_queue_full": run_hk_queue_full();
+        "reset_commit": run_reset_commit();
+        default: run_model();
+      endcase
+      ring_idle(8);
+      if (record_index != 0)
+        fail("record left incomplete at the end of the run");
+    end
     finish_run();
   end
 
