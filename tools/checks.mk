@@ -112,3 +112,9 @@ bench-case: tb/otranto_tb.sv $(SYNTH_RTL)
 	@log=$(BENCH_CASE_OUT)/$(CASE).log; $(BENCH_SIM) +case=$(CASE) $(BENCH_ARGS) > $$log 2>&1; status=$$?; \
 		grep -h "^BENCH\|ERROR\|FATAL" $$log | head -20; \
 		test $$status -eq 0 && grep -q "^BENCH PASS" $$log || { echo "bench-case: FAIL, case $(CASE) (exit $$status), log $$log"; exit 1; }
+
+# reset_commit with the crossing's registers probed, which shows an asynchronous cross-domain clear
+# that the ports alone cannot show in a zero-delay simulation; the sign-off bench runs it unprobed
+.PHONY: reset-commit
+reset-commit:
+	$(MAKE) bench-case CASE=reset_commit BENCH_ARGS=+define+CROSSING_PROBES
