@@ -399,11 +399,11 @@ signoff: own-checks views antenna-probe
 		test $$block -eq 0 && test $$antenna_status -eq 0
 
 # continuous integration: model tests, the mixer's unit test, the lane turnaround test with each
-# mixer and the enable toggle test on the whole block, the testbench alone and one run at a time so
-# that its run time is measured on a quiet machine, coverage and mutants beside the flow to the
-# routed GDS, the floorplan and scan targets on the placed design, the own checks, the end-flag
-# proof with its two input properties checked through the testbench's cases, and early sign-off on
-# the placed DEF
+# mixer, the enable toggle test on the whole block, the reset_commit run with the crossing probed,
+# the testbench alone and one run at a time so that its run time is measured on a quiet machine,
+# coverage and mutants beside the flow to the routed GDS, the floorplan and scan targets on the
+# placed design, the own checks, the end-flag proof with its two input properties checked through
+# the testbench's cases, and early sign-off on the placed DEF
 FUNCTION_LOG := $(BUILD)/signoff/ci-function.log
 .PHONY: ci
 ci:
@@ -411,6 +411,7 @@ ci:
 	$(MAKE) mixer-test
 	$(MAKE) lane-turnaround
 	$(MAKE) enable-toggle
+	$(MAKE) reset-commit
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j 1
 	$(SIGNOFF) --only coverage,mutants --out $(BUILD)/signoff/ci-function -j 6 > $(FUNCTION_LOG) 2>&1 & \
