@@ -20,6 +20,10 @@ CANDIDATE_WORDS = 64
 MASK_REACH = 3
 BARRED_REACH = MASK_REACH
 PENDING_REACH = 1
+THIRD_REACH = 7
+LINE_REACH = 23
+LINE_FACTOR = 4
+FAR_LINE_FACTOR = 8
 
 
 def sat16(x):
@@ -532,7 +536,7 @@ class Lane:
         self.burst["end"] = kind
         self.burst["end_sample"] = s
         self.burst["live_samples"] = self.live_count
-        self.model.end_events.append((s, self.index, self.bin))
+        self.model.end_events.append((s, self.index, self.bin, kind))
         if kind == "record":
             words, errors1, errors2 = record_words(self.index, self.message, self.result)
             self.burst["record"] = words
@@ -542,6 +546,15 @@ class Lane:
 
 
 # burst scheduler
+
+def line_factor(distance):
+    """how much weaker than the lane's own candidates a line at this distance must be"""
+    if MASK_REACH < distance <= THIRD_REACH:
+        return LINE_FACTOR
+    if THIRD_REACH < distance <= LINE_REACH:
+        return FAR_LINE_FACTOR
+    return None
+
 
 class Scheduler:
     def __init__(self, lanes, capture):
@@ -557,8 +570,14 @@ class Scheduler:
         reach = BARRED_REACH if entry["state"] == "barred" else PENDING_REACH
         return abs(bin_distance(m, entry["bin"])) <= reach
 
+    @staticmethod
+    def covers(m, entry):
+        if entry["end"] == "record":
+            return abs(bin_distance(m, entry["bin"])) <= LINE_REACH
+        return Scheduler.matches(m, entry)
+
     def find(self, m):
-        barred = [e for e in self.table if e["state"] == "barred" and self.matches(m, e)]
+        barred = [e for e in self.table if e["state"] == "barred" and self.covers(m, e)]
         if barred:
             return barred[0]
         pending = [e for e in self.table if self.matches(m, e)]
@@ -566,33 +585,62 @@ class Scheduler:
             self.notes.append("candidate %d matches several pending entries" % m)
         return pending[0] if pending else None
 
-    def add(self, m, state):
+    def add(self, m, state, end=None):
         if len(self.table) >= TABLE_ENTRIES:
             self.overflows += 1
             return None
-        entry = {"bin": m, "state": state}
+        entry = {"bin": m, "state": state, "end": end}
         self.table.append(entry)
         return entry
 
+    @staticmethod
+    def in_mask(cand, m, power):
+        distance = abs(bin_distance(cand["m"], m))
+        factor = line_factor(distance)
+        return distance <= MASK_REACH or (factor is not None and factor * cand["C"] <= power)
+
+    @staticmethod
+    def supersedes(cand, m, power):
+        """the lane's own candidate would be a line of this one, or is its weaker neighbour"""
+        distance = abs(bin_distance(cand["m"], m))
+        factor = line_factor(distance)
+        if distance <= MASK_REACH:
+            return cand["C"] > power
+        return factor is not None and factor * power <= cand["C"]
+
     def decide(self, busy, bins, fw8, end_events, candidates):
-        for _, _, b in end_events:
+        for _, _, b, kind in sorted(end_events, key=lambda event: event[1]):
             matches = [e for e in self.table if self.matches(b, e)]
             if len(matches) > 1:
                 self.notes.append("end event matches several table entries")
             if matches:
                 matches[0]["state"] = "barred"
+                matches[0]["end"] = kind
             else:
-                self.add(b, "barred")
+                self.add(b, "barred", kind)
+
+        # power within each busy lane's mask, from a pass over every candidate
+        power = [sum(c["C"] for c in candidates if abs(bin_distance(c["m"], bins[lane])) <= MASK_REACH)
+                 if busy[lane] else 0 for lane in range(self.lanes)]
 
         self.passed = []
         held = list(busy)
         held_bins = list(bins)
-        assignments = []
+        taken = [0] * self.lanes
+        assignments = {}
         collisions = {}
         for cand in candidates:
             m = cand["m"]
-            if any(held[lane] and abs(bin_distance(m, held_bins[lane])) <= MASK_REACH for lane in range(self.lanes)):
+            fresh = [lane for lane in range(self.lanes) if held[lane] and not busy[lane]]
+            for lane in fresh:
+                if abs(bin_distance(m, held_bins[lane])) <= MASK_REACH:
+                    power[lane] += cand["C"]
+
+            owners = [lane for lane in range(self.lanes) if held[lane] and self.in_mask(cand, held_bins[lane], power[lane])]
+            superseded = [lane for lane in fresh if self.supersedes(cand, held_bins[lane], taken[lane])]
+            if owners and (any(busy[lane] for lane in owners) or not superseded):
                 continue
+
             entry = self.find(m)
             if entry is not None and entry["state"] == "barred":
                 self.passed.append((m, entry["bin"]))
@@ -600,26 +648,28 @@ class Scheduler:
             if entry is None:
                 in_range = [lane for lane in range(self.lanes)
                             if busy[lane] and MASK_REACH < abs(bin_distance(m, bins[lane])) <= self.capture]
-                new_lanes = [lane for lane in range(self.lanes) if held[lane] and not busy[lane]
-                             and MASK_REACH < abs(bin_distance(m, held_bins[lane])) <= self.capture]
-                if new_lanes:
+                new_lanes = [lane for lane in fresh if MASK_REACH < abs(bin_distance(m, held_bins[lane])) <= self.capture]
+                if new_lanes and not superseded:
                     self.notes.append("candidate %d in capture range of a lane assigned in the same search" % m)
                 if in_range and in_range[0] not in collisions:
                     lane = in_range[0]
                     collisions[lane] = self.reference(lane, bins[lane], fw8[lane], candidates)
-            free = [lane for lane in range(self.lanes) if not held[lane]]
+            free = superseded or [lane for lane in range(self.lanes) if not held[lane]]
             if free:
                 lane = free[0]
                 held[lane] = True
                 held_bins[lane] = m
-                assignments.append((lane, m, cand["F8"]))
+                power[lane] = cand["C"]
+                taken[lane] = cand["C"]
+                assignments[lane] = (lane, m, cand["F8"])
                 if entry is not None:
                     self.table.remove(entry)
             elif entry is None:
                 self.add(m, "pending")
 
-        self.table = [e for e in self.table if any(self.matches(c["m"], e) for c in candidates)]
-        return assignments, collisions
+        self.table = [e for e in self.table
+                      if e["end"] != "record" and any(self.matches(c["m"], e) for c in candidates)]
+        return list(assignments.values()), collisions
 
     def reference(self, lane, m, f8, candidates):
         best = None

@@ -277,7 +277,7 @@ def table(scheduler):
 
 def barred_outcome():
     scheduler = om.Scheduler(2, 8)
-    ends = [(1000, 0, 100)]
+    ends = [(1000, 0, 100, "timeout")]
     assignments, _ = scheduler.decide([False, False], [0, 0], [0, 0], ends,
                                       [candidate(m) for m in (97, 102, 103, 104)])
     return [m for _, m, _ in assignments]
@@ -305,7 +305,7 @@ def test_pending_entry_reports_a_collision_once():
 
 def test_masked_candidates_keep_an_entry():
     scheduler = om.Scheduler(2, 8)
-    scheduler.decide([True, False], [299, 0], [8 * 299, 0], [(1000, 1, 295)], [candidate(297), candidate(299)])
+    scheduler.decide([True, False], [299, 0], [8 * 299, 0], [(1000, 1, 295, "timeout")], [candidate(297), candidate(299)])
     assert table(scheduler) == [(295, "barred")]
     scheduler.decide([True, False], [299, 0], [8 * 299, 0], [], [candidate(297), candidate(299)])
     assert table(scheduler) == [(295, "barred")]
@@ -317,8 +317,17 @@ def test_end_event_bars_an_entry_at_its_own_bin():
     scheduler = om.Scheduler(1, 8)
     scheduler.decide([True], [500], [4000], [], [candidate(200), candidate(500)])
     assert table(scheduler) == [(200, "pending")]
-    assignments, _ = scheduler.decide([False], [0], [0], [(2000, 0, 201)], [candidate(197), candidate(201)])
+    assignments, _ = scheduler.decide([False], [0], [0], [(2000, 0, 201, "timeout")], [candidate(197), candidate(201)])
     assert assignments == [] and table(scheduler) == [(200, "barred")]
+
+
+def test_record_entry_bars_its_lines_for_one_search():
+    scheduler = om.Scheduler(2, 8)
+    assignments, _ = scheduler.decide([False, False], [0, 0], [0, 0], [(1000, 0, 100, "record")],
+                                      [candidate(100), candidate(106), candidate(124)])
+    assert [m for _, m, _ in assignments] == [124] and table(scheduler) == []
+    assignments, _ = scheduler.decide([False, True], [0, 124], [0, 8 * 124], [], [candidate(100), candidate(124)])
+    assert [m for _, m, _ in assignments] == [100]
 
 
 # bit and frame sync
@@ -445,6 +454,97 @@ def test_single_beacon_decodes():
 def test_cases_decode(name):
     result = gen_cases.CASES[name]()
     assert result[5] == []
+
+
+# scheduler on beacons
+
+def beacon_block(beacons, carriers=(), tail=4096, noise=20, seed=1, **config):
+    """beacons as (start, bin, amplitude, long message); carriers as (start, bin, amplitude)"""
+    rng = random.Random(seed)
+    sent = [beacon.message_bits(rng, long_message) for _, _, _, long_message in beacons]
+    n = max(start + beacon.burst_samples(bits) for (start, _, _, _), bits in zip(beacons, sent)) + tail
+    signal = np.zeros(n, dtype=complex)
+    for (start, m, amplitude, _), bits in zip(beacons, sent):
+        beacon.add_beacon(signal, start, beacon.bin_frequency(m), amplitude, bits, rng.uniform(0, 2 * math.pi))
+    for start, m, amplitude in carriers:
+        beacon.add_carrier(signal, start, n - start, beacon.bin_frequency(m), amplitude, rng.uniform(0, 2 * math.pi))
+    i, q = beacon.quantize(signal, noise, seed)
+    model = om.Otranto(i, q, **config)
+    model.run()
+    messages = sorted(b["message"] for b in model.bursts() if "record" in b)
+    return model, messages == sorted(bits[24:] for bits in sent)
+
+
+def successor_outcomes(gaps, offsets, **config):
+    failed = []
+    for gap in gaps:
+        for offset in offsets:
+            first = (700, 200.1, 5000, False)
+            second = (700 + beacon.burst_samples([0] * 112) + gap, 200.1 + offset, 5000, False)
+            model, decoded = beacon_block([first, second], seed=gap + int(10 * offset), **config)
+            if len(model.bursts()) != 2 or not decoded:
+                failed.append((gap, offset, len(model.bursts()), len(model.records)))
+    return failed
+
+
+def test_beacon_after_a_record_at_its_frequency_takes_a_lane():
+    config = dict(frame_period=2048, det_frames=1, threshold=4000000, capture=8)
+    assert successor_outcomes((100, 500, 1000, 2000), (-0.4, 0.0, 0.4), **config) == []
+
+
+def test_beacon_after_a_record_at_its_frequency_at_the_default_configuration():
+    assert successor_outcomes((205, 2048), (-0.4, -0.2, 0.2, 0.4)) == []
+
+
+def one_beacon_outcomes(threshold, frame_period, det_frames, amplitudes, starts):
+    failed = []
+    for amplitude in amplitudes:
+        for index, start in enumerate(starts):
+            offset = (index % 6) / 10
+            model, decoded = beacon_block([(start, 150 + offset, amplitude, bool(index % 2))], seed=amplitude + index,
+                                          frame_period=frame_period, det_frames=det_frames, threshold=threshold)
+            lanes = len(model.bursts())
+            if lanes > 1 or (lanes == 1 and not decoded):
+                failed.append((amplitude, offset, start, lanes, len(model.records)))
+    return failed
+
+
+def test_strong_beacon_takes_one_lane():
+    # starts across a frame, where a frame that cuts the preamble shows side lobes
+    starts = range(2048 + 64, 2048 + 1024, 96)
+    assert one_beacon_outcomes(0x00100000, 2048, 1, [9000], starts) == []
+
+
+@pytest.mark.parametrize("threshold", [0x01000000, 0x00400000, 0x00100000])
+def test_one_beacon_takes_one_lane(threshold):
+    failed = []
+    for frame_period, det_frames in ((2048, 1), (1088, 4)):
+        starts = [1000 + 389 * k % (frame_period * det_frames) for k in range(6)]
+        failed += one_beacon_outcomes(threshold, frame_period, det_frames, range(2000, 11001, 1500), starts)
+    assert failed == []
+
+
+def carrier_beside_a_beacon():
+    # the carrier sits on the beacon's third harmonic line, 4.7 dB below the beacon
+    start = 1000
+    modulated = start + beacon.PREAMBLE_SAMPLES + 4 * beacon.BIT_SAMPLES
+    model, decoded = beacon_block([(start, 150.2, 6000, False)], [(modulated, 156, 3500)], frame_period=2048,
+                                  det_frames=1, threshold=0x00100000)
+    first = next(s for s in model.searches if any(c["m"] == 156 for c in s["candidates"]) and s["snapshot"] > modulated)
+    return model.bursts(), first, decoded
+
+
+def test_comparable_carrier_beside_a_beacon_collides():
+    bursts, first, decoded = carrier_beside_a_beacon()
+    assert list(first["collisions"]) == [0] and [m for _, m, _ in first["assignments"]] == [156]
+    assert [b["bin"] for b in bursts] == [150, 156] and decoded
+
+
+def test_collision_check_fails_when_every_line_position_is_masked(monkeypatch):
+    monkeypatch.setattr(om, "LINE_FACTOR", 1)
+    monkeypatch.setattr(om, "FAR_LINE_FACTOR", 1)
+    _, first, _ = carrier_beside_a_beacon()
+    assert list(first["collisions"]) != [0]
 
 
 # loop gains
