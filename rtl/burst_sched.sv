@@ -14,6 +14,7 @@ module burst_sched #(
   input  logic [3:0]             cfg_capture,
   input  logic [LANES-1:0]       snap_busy,
   input  logic [LANES-1:0]       snap_ended,
+  input  logic [LANES-1:0]       snap_record,
   output logic                   marker_snapshot,
   output logic                   marker_apply,
   output logic                   cand_read_enable,
@@ -30,11 +31,15 @@ module burst_sched #(
   localparam int ENTRIES = 16;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ITEM_BITS = 7;
+  localparam logic [4:0] MASK_REACH = 5'd3;
+  localparam logic [4:0] THIRD_REACH = 5'd7;
+  localparam logic [4:0] LINE_REACH = 5'd23;
 
   typedef enum logic [2:0] {
     IDLE,
     WAIT_SEARCH,
     START,
+    SUMS,
     ITEMS,
     FINISH,
     READY
@@ -54,7 +59,7 @@ module burst_sched #(
   assign marker_snapshot = out_strobe && out_frame_last && frame_collecting && group_last;
   assign frame_start = out_strobe && out_frame_first;
   assign marker_apply = frame_start && (state == READY);
-  assign deciding = (state == START) || (state == ITEMS) || (state == FINISH);
+  assign deciding = (state == START) || (state == SUMS) || (state == ITEMS) || (state == FINISH);
 
   // lanes as the scheduler assigned them
   logic [LANES-1:0][9:0] lane_bin;
@@ -64,7 +69,21 @@ module burst_sched #(
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_barred;
   logic [ENTRIES-1:0] entry_seen;
+  logic [ENTRIES-1:0] entry_record;
   logic [9:0] entry_bin [ENTRIES];
+
+  // power within each lane's mask: summed over every candidate for lanes busy at the snapshot,
+  // from its own candidate on for a lane assigned in this search
+  logic [LANES-1:0][33:0] lane_power;
+  logic [LANES-1:0][31:0] taken_power;
+
+  // power pass over the candidates, one read per cycle
+  logic [6:0] sum_item;
+  logic [6:0] sum_total;
+  logic [2:0] sum_delay;
+  logic sum_issue;
+
+  assign sum_issue = (state == SUMS) && (sum_item != sum_total);
 
   // item sequencer: end events of every lane, then the candidates
   logic [ITEM_BITS-1:0] issue_item;
@@ -82,6 +101,7 @@ module burst_sched #(
 
   // captured item
   logic probe_valid;
+  logic probe_sum;
   logic probe_end;
   logic [LANE_BITS-1:0] probe_lane;
   logic [9:0] probe_bin;
@@ -90,9 +110,14 @@ module burst_sched #(
 
   // compare stage
   logic compare_valid;
+  logic compare_sum;
   logic compare_end;
   logic [LANE_BITS-1:0] compare_lane;
-  logic compare_mask;
+  logic compare_busy_mask;
+  logic compare_fresh_mask;
+  logic [LANES-1:0] compare_near;
+  logic [LANES-1:0] compare_takeover;
+  logic [31:0] compare_power;
   logic [LANES-1:0] compare_capture;
   logic [LANES-1:0] compare_stronger;
   logic [ENTRIES-1:0] compare_match;
@@ -112,23 +137,48 @@ module burst_sched #(
 
   logic [9:0] lane_difference [LANES];
   logic [LANES-1:0] near_mask;
+  logic [LANES-1:0] near_third;
+  logic [LANES-1:0] near_line;
   logic [LANES-1:0] near_capture;
   logic [LANES-1:0] near_carrier;
   logic [LANES-1:0] stronger;
+  logic [LANES-1:0] line_weak;
+  logic [LANES-1:0] mask_hit;
+  logic [LANES-1:0] takeover;
+  logic [LANES-1:0] takeover_line;
   logic [ENTRIES-1:0] near_entry;
+  logic [4:0] entry_reach [ENTRIES];
 
   always_comb begin
     // capture and carrier use the working bin too, because they only count for lanes busy at the snapshot
     for (int lane = 0; lane < LANES; lane++) begin
       lane_difference[lane] = probe_bin - working_bin[lane];
-      near_mask[lane] = close_to(lane_difference[lane], 5'd3);
+      near_mask[lane] = close_to(lane_difference[lane], MASK_REACH);
+      near_third[lane] = close_to(lane_difference[lane], THIRD_REACH);
+      near_line[lane] = close_to(lane_difference[lane], LINE_REACH);
       near_capture[lane] = close_to(lane_difference[lane], {1'b0, cfg_capture});
       near_carrier[lane] = close_to(lane_difference[lane], 5'd1);
       stronger[lane] = !has_best[lane] || (probe_power > best_power[lane]);
+
+      // lines: 4*C <= S up to 7 bins off, 8*C <= S beyond
+      line_weak[lane] = near_third[lane] ? ({probe_power, 2'b00} <= lane_power[lane])
+                                         : ({probe_power, 3'b000} <= {1'b0, lane_power[lane]});
+      mask_hit[lane] = near_mask[lane] || (near_line[lane] && line_weak[lane]);
+
+      // the lane's own candidate would be a line of this one, or is its weaker neighbour
+      takeover_line[lane] = near_third[lane] ? ({taken_power[lane], 2'b00} <= {2'b00, probe_power})
+                                             : ({taken_power[lane], 3'b000} <= {3'b000, probe_power});
+      takeover[lane] = cmd_assign[lane] && (near_mask[lane] ? (probe_power > taken_power[lane])
+                                                            : (near_line[lane] && takeover_line[lane]));
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      near_entry[entry] = entry_valid[entry]
-                          && close_to(probe_bin - entry_bin[entry], entry_barred[entry] ? 5'd3 : 5'd1);
+      // a record's entry also covers the ended burst's lines, for candidates only
+      if (entry_record[entry] && !probe_end) begin
+        entry_reach[entry] = LINE_REACH;
+      end else begin
+        entry_reach[entry] = entry_barred[entry] ? MASK_REACH : 5'd1;
+      end
+      near_entry[entry] = entry_valid[entry] && close_to(probe_bin - entry_bin[entry], entry_reach[entry]);
     end
   end
 
@@ -136,6 +186,9 @@ module burst_sched #(
   logic [LANES-1:0] free_lanes;
   logic [LANE_BITS-1:0] free_lane;
   logic [LANE_BITS-1:0] capture_lane;
+  logic [LANE_BITS-1:0] takeover_lane;
+  logic [LANE_BITS-1:0] assign_lane;
+  logic assigning;
   logic [3:0] empty_entry;
   logic [3:0] earliest_match;
   logic [3:0] earliest_pending;
@@ -149,19 +202,25 @@ module burst_sched #(
   assign free_lanes = ~working_busy;
   assign barred_hit = |(compare_match & entry_barred);
   assign entry_hit = |compare_match;
-  assign passed = compare_mask || barred_hit;
+  assign passed = compare_busy_mask || (compare_fresh_mask && !(|compare_takeover)) || barred_hit;
   assign table_full = &entry_valid;
-  assign stale = |(entry_valid & ~entry_seen);
+  assign stale = |(entry_valid & (~entry_seen | entry_record));
+  assign assigning = |compare_takeover || |free_lanes;
+  assign assign_lane = |compare_takeover ? takeover_lane : free_lane;
 
   always_comb begin
     free_lane = '0;
     capture_lane = '0;
+    takeover_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (free_lanes[lane]) begin
         free_lane = LANE_BITS'(lane);
       end
       if (compare_capture[lane]) begin
         capture_lane = LANE_BITS'(lane);
+      end
+      if (compare_takeover[lane]) begin
+        takeover_lane = LANE_BITS'(lane);
       end
     end
     empty_entry = '0;
@@ -178,7 +237,7 @@ module burst_sched #(
       if (compare_match[entry] && !entry_barred[entry]) begin
         earliest_pending = 4'(entry);
       end
-      if (entry_valid[entry] && !entry_seen[entry]) begin
+      if (entry_valid[entry] && (!entry_seen[entry] || entry_record[entry])) begin
         earliest_stale = 4'(entry);
       end
     end
@@ -187,16 +246,19 @@ module burst_sched #(
   // entry insertion of this item
   logic insert;
   logic insert_barred;
+  logic insert_record;
 
   always_comb begin
     insert = 1'b0;
     insert_barred = 1'b0;
+    insert_record = 1'b0;
     if (compare_valid) begin
       if (compare_end) begin
         insert = snap_ended[compare_lane] && !entry_hit;
         insert_barred = 1'b1;
+        insert_record = snap_record[compare_lane];
       end else begin
-        insert = !passed && !(|free_lanes) && !entry_hit;
+        insert = !passed && !assigning && !entry_hit;
       end
     end
   end
@@ -207,6 +269,7 @@ module burst_sched #(
   logic [ENTRIES-1:0] next_valid;
   logic [ENTRIES-1:0] next_barred;
   logic [ENTRIES-1:0] next_seen;
+  logic [ENTRIES-1:0] next_record;
   logic [9:0] next_bin [ENTRIES];
 
   always_comb begin
@@ -215,13 +278,14 @@ module burst_sched #(
     if (state == FINISH) begin
       remove = stale;
       remove_index = earliest_stale;
-    end else if (compare_valid && !compare_end && !passed && |free_lanes) begin
+    end else if (compare_valid && !compare_end && !passed && assigning) begin
       remove = |(compare_match & ~entry_barred);
     end
 
     next_valid = entry_valid;
     next_barred = entry_barred;
     next_seen = entry_seen;
+    next_record = entry_record;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       next_bin[entry] = entry_bin[entry];
     end
@@ -233,11 +297,13 @@ module burst_sched #(
     end
     if (compare_valid && compare_end && snap_ended[compare_lane] && entry_hit) begin
       next_barred[earliest_match] = 1'b1;
+      next_record[earliest_match] = snap_record[compare_lane];
     end
     if (insert && !table_full) begin
       next_valid[empty_entry] = 1'b1;
       next_barred[empty_entry] = insert_barred;
       next_seen[empty_entry] = !insert_barred;
+      next_record[empty_entry] = insert_record;
       next_bin[empty_entry] = probe_bin;
     end
     if (remove) begin
@@ -247,11 +313,13 @@ module burst_sched #(
             next_valid[entry] = next_valid[entry+1];
             next_barred[entry] = next_barred[entry+1];
             next_seen[entry] = next_seen[entry+1];
+            next_record[entry] = next_record[entry+1];
             next_bin[entry] = next_bin[entry+1];
           end else begin
             next_valid[entry] = 1'b0;
             next_barred[entry] = 1'b0;
             next_seen[entry] = 1'b0;
+            next_record[entry] = 1'b0;
             next_bin[entry] = '0;
           end
         end
@@ -276,25 +344,37 @@ module burst_sched #(
       for (int stage = 0; stage < 3; stage++) begin
         issue_lane_delay[stage] <= '0;
       end
+      sum_item <= '0;
+      sum_total <= '0;
+      sum_delay <= '0;
       probe_valid <= 1'b0;
+      probe_sum <= 1'b0;
       probe_end <= 1'b0;
       probe_lane <= '0;
       probe_bin <= '0;
       probe_f8 <= '0;
       probe_power <= '0;
       compare_valid <= 1'b0;
+      compare_sum <= 1'b0;
       compare_end <= 1'b0;
       compare_lane <= '0;
-      compare_mask <= 1'b0;
+      compare_busy_mask <= 1'b0;
+      compare_fresh_mask <= 1'b0;
+      compare_near <= '0;
+      compare_takeover <= '0;
+      compare_power <= '0;
       compare_capture <= '0;
       compare_stronger <= '0;
       compare_match <= '0;
       entry_valid <= '0;
       entry_barred <= '0;
       entry_seen <= '0;
+      entry_record <= '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_bin[entry] <= '0;
       end
+      lane_power <= '0;
+      taken_power <= '0;
       lane_bin <= '0;
       lane_f8 <= '0;
       cmd_assign <= '0;
@@ -325,6 +405,7 @@ module burst_sched #(
         WAIT_SEARCH: begin
           if (search_done) begin
             state <= START;
+            sum_total <= (cand_count > 7'd64) ? 7'd64 : cand_count;
             item_total <= ITEM_BITS'(LANES) + ((cand_count > 7'd64) ? ITEM_BITS'(64) : cand_count);
           end
         end
@@ -333,10 +414,18 @@ module burst_sched #(
           cmd_assign <= '0;
           cmd_collide <= '0;
           has_best <= '0;
-          issue_item <= '0;
-          issue_slot <= 1'b0;
-          issue_done <= 1'b0;
-          state <= ITEMS;
+          lane_power <= '0;
+          sum_item <= '0;
+          state <= SUMS;
+        end
+
+        SUMS: begin
+          if (sum_item == sum_total && sum_delay == '0 && !probe_valid && !compare_sum) begin
+            issue_item <= '0;
+            issue_slot <= 1'b0;
+            issue_done <= 1'b0;
+            state <= ITEMS;
+          end
         end
 
         ITEMS: begin
@@ -379,6 +468,14 @@ module burst_sched #(
         late <= 1'b0;
       end
 
+      // power pass: one candidate read per cycle
+      if (sum_issue) begin
+        sum_item <= sum_item + 1'b1;
+        cand_read_enable <= 1'b1;
+        cand_read_address <= sum_item[5:0];
+      end
+      sum_delay <= {sum_delay[1:0], sum_issue};
+
       // issue one item every other cycle
       if (state == ITEMS && !issue_done) begin
         issue_slot <= !issue_slot;
@@ -400,8 +497,13 @@ module burst_sched #(
       issue_lane_delay[2] <= issue_lane_delay[1];
 
       // capture: candidate word from the read port, or the ended lane's bin
-      probe_valid <= issue_valid_delay[2];
-      if (issue_valid_delay[2]) begin
+      probe_valid <= issue_valid_delay[2] || sum_delay[2];
+      probe_sum <= sum_delay[2];
+      if (sum_delay[2]) begin
+        probe_end <= 1'b0;
+        probe_bin <= cand_read_data[9:0];
+        probe_power <= cand_read_data[47:16];
+      end else if (issue_valid_delay[2]) begin
         probe_end <= issue_end_delay[2];
         probe_lane <= issue_lane_delay[2];
         if (issue_end_delay[2]) begin
@@ -416,13 +518,27 @@ module burst_sched #(
       end
 
       // compare against every lane and entry
-      compare_valid <= probe_valid;
+      compare_valid <= probe_valid && !probe_sum;
+      compare_sum <= probe_valid && probe_sum;
       compare_end <= probe_end;
       compare_lane <= probe_lane;
-      compare_mask <= |(near_mask & working_busy);
+      compare_busy_mask <= |(mask_hit & snap_busy);
+      compare_fresh_mask <= |(mask_hit & cmd_assign);
+      compare_near <= near_mask;
+      compare_takeover <= takeover;
+      compare_power <= probe_power;
       compare_capture <= near_capture & snap_busy;
       compare_stronger <= near_carrier & snap_busy & stronger;
       compare_match <= near_entry;
+
+      // sum the power pass
+      if (compare_sum) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (compare_near[lane] && snap_busy[lane]) begin
+            lane_power[lane] <= lane_power[lane] + 34'(compare_power);
+          end
+        end
+      end
 
       // decide
       if (compare_valid) begin
@@ -433,15 +549,20 @@ module burst_sched #(
               best_power[lane] <= probe_power;
               cmd_f8ref[lane] <= probe_f8;
             end
+            if (compare_near[lane] && cmd_assign[lane]) begin
+              lane_power[lane] <= lane_power[lane] + 34'(probe_power);
+            end
           end
           if (!passed) begin
             if (!entry_hit && |compare_capture) begin
               cmd_collide[capture_lane] <= 1'b1;
             end
-            if (|free_lanes) begin
-              cmd_assign[free_lane] <= 1'b1;
-              cmd_bin[free_lane] <= probe_bin;
-              cmd_f8[free_lane] <= probe_f8;
+            if (assigning) begin
+              cmd_assign[assign_lane] <= 1'b1;
+              cmd_bin[assign_lane] <= probe_bin;
+              cmd_f8[assign_lane] <= probe_f8;
+              lane_power[assign_lane] <= 34'(probe_power);
+              taken_power[assign_lane] <= probe_power;
             end
           end
         end
@@ -453,6 +574,7 @@ module burst_sched #(
       entry_valid <= next_valid;
       entry_barred <= next_barred;
       entry_seen <= next_seen;
+      entry_record <= next_record;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_bin[entry] <= next_bin[entry];
       end
@@ -466,6 +588,11 @@ module burst_sched #(
       assert (state != ITEMS || (cmd_assign & snap_busy) == '0);
       // items are two cycles apart, so a decision never overlaps the next comparison
       assert (!(compare_valid && probe_valid));
+      // the power pass has drained before the first item
+      assert (!(compare_sum && (probe_valid && !probe_sum)));
+      assert ((entry_record & ~entry_barred) == '0);
+      assert (state != READY || entry_record == '0);
+      assert (!compare_valid || (compare_takeover & ~cmd_assign) == '0);
       assert (!marker_snapshot || !deciding);
       assert (state != READY || !late);
       assert ((entry_valid & (entry_valid + 1'b1)) == '0);

@@ -24,6 +24,7 @@ module lane #(
   input  logic         msg_ready,
   output logic         snap_busy,
   output logic         snap_ended,
+  output logic         snap_record,
   output logic         status_busy,
   output logic         status_locked,
   output logic         status_bitsync,
@@ -53,6 +54,7 @@ module lane #(
   logic [12:0]        f8;
   logic [2:0]         replays;
   logic               end_event;
+  logic               end_record;
   logic               loop_quiet;
   logic               sync_quiet;
   logic               replaying;
@@ -107,6 +109,7 @@ module lane #(
     .cmd_f8ref     (cmd_f8ref),
     .replay_request(request),
     .end_event     (end_event),
+    .end_record    (end_record),
     .quiet         (loop_quiet & sync_quiet),
     .replaying     (replaying),
     .msg_valid     (msg_valid),
@@ -119,6 +122,7 @@ module lane #(
     .replays       (replays),
     .snap_busy     (snap_busy),
     .snap_ended    (snap_ended),
+    .snap_record   (snap_record),
     .gate_enable   (gate_enable)
   );
 
@@ -218,6 +222,7 @@ module lane #(
     .replays     (replays),
     .msg_ready   (msg_ready),
     .end_event   (end_event),
+    .end_record  (end_record),
     .quiet       (sync_quiet),
     .bit_sync    (bit_sync),
     .frame_found (frame_found),

@@ -10,6 +10,7 @@ module lane_control (
   input  logic [12:0] cmd_f8ref,
   input  logic        replay_request,
   input  logic        end_event,
+  input  logic        end_record,
   input  logic        quiet,
   input  logic        replaying,
   input  logic        msg_valid,
@@ -22,6 +23,7 @@ module lane_control (
   output logic [2:0]  replays,
   output logic        snap_busy,
   output logic        snap_ended,
+  output logic        snap_record,
   output logic        gate_enable
 );
 
@@ -35,6 +37,7 @@ module lane_control (
   logic [12:0] pending_f8ref;
   logic [12:0] f8ref;
   logic        ended;
+  logic        ended_record;
 
   // commands act before the lane processes the apply sample
   assign assign_now  = bus_strobe & bus_apply & cmd_assign;
@@ -83,15 +86,20 @@ module lane_control (
   // snapshot for the scheduler, the state after this sample's edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_busy  <= 1'b0;
-      snap_ended <= 1'b0;
-      ended      <= 1'b0;
+      snap_busy    <= 1'b0;
+      snap_ended   <= 1'b0;
+      snap_record  <= 1'b0;
+      ended        <= 1'b0;
+      ended_record <= 1'b0;
     end else if (bus_strobe && bus_snapshot) begin
-      snap_busy  <= busy_now;
-      snap_ended <= ended | end_event;
-      ended      <= 1'b0;
+      snap_busy    <= busy_now;
+      snap_ended   <= ended | end_event;
+      snap_record  <= end_event ? end_record : ended_record;
+      ended        <= 1'b0;
+      ended_record <= 1'b0;
     end else if (end_event) begin
-      ended <= 1'b1;
+      ended        <= 1'b1;
+      ended_record <= end_record;
     end
   end
 

@@ -14,6 +14,7 @@ module lane_sync (
   input  logic [2:0]         replays,
   input  logic               msg_ready,
   output logic               end_event,
+  output logic               end_record,
   output logic               quiet,
   output logic               bit_sync,
   output logic               frame_found,
@@ -256,12 +257,15 @@ module lane_sync (
       found_locked   <= 1'b0;
       done           <= 1'b0;
       end_event      <= 1'b0;
+      end_record     <= 1'b0;
     end else if (clear) begin
       frame_found <= 1'b0;
       done        <= 1'b0;
       end_event   <= 1'b0;
+      end_record  <= 1'b0;
     end else begin
-      end_event <= message_end | timeout;
+      end_event  <= message_end | timeout;
+      end_record <= message_end;
       if (message_end || timeout) begin
         done <= 1'b1;
       end

@@ -104,6 +104,7 @@ module otranto #(
   // lanes
   logic [LANES-1:0]        snap_busy;
   logic [LANES-1:0]        snap_ended;
+  logic [LANES-1:0]        snap_record;
   logic [LANES-1:0]        status_busy;
   logic [LANES-1:0]        status_locked;
   logic [LANES-1:0]        status_bitsync;
@@ -250,6 +251,7 @@ module otranto #(
     .cfg_capture      (cfg_capture),
     .snap_busy        (snap_busy),
     .snap_ended       (snap_ended),
+    .snap_record      (snap_record),
     .marker_snapshot  (marker_snapshot),
     .marker_apply     (marker_apply),
     .cand_read_enable (cand_read_enable),
@@ -288,6 +290,7 @@ module otranto #(
       .msg_ready       (msg_ready[index]),
       .snap_busy       (snap_busy[index]),
       .snap_ended      (snap_ended[index]),
+      .snap_record     (snap_record[index]),
       .status_busy     (status_busy[index]),
       .status_locked   (status_locked[index]),
       .status_bitsync  (status_bitsync[index]),
