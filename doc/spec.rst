@@ -56,9 +56,14 @@ Frame ``k`` holds samples ``s = k*P .. k*P+1023``, where ``P`` is ``FRAME_PERIOD
 transformed only if, at its first sample, the twiddle table is loaded (``CONTROL.twiddle_loaded``),
 the detector has finished its memory sweep, and the channelizer has finished the previous frame.
 Otherwise the frame is skipped and ``STATUS.fft_late`` is set where the channelizer was still busy.
-A transform and its unload take 11,354 cycles from the frame's last sample, so at the
-testbench's 16-cycle spacing ``P`` must be at least 1,733. The default of 1,088 serves the
-nominal rate. A taken frame ends after its own 1,024 samples.
+A taken frame ends after its own 1,024 samples.
+
+The frame gap rule follows from the scheduler, whose decision must be ready before sample
+``(k+1)*P``, which arrives ``P - 1023`` sample spacings after the group's last sample. The decision
+is ready at most 12,622 cycles after that sample (Burst scheduler, Snapshot and apply), so the
+rule is ``(P - 1023) * spacing >= 12,622`` cycles. At the testbench's 16-cycle spacing ``P`` must be
+at least 1,812. The rule also covers the transform, which with its unload takes 11,354 cycles from
+the frame's last sample. The default of 1,088 serves the nominal rate, about 622 cycles per sample.
 
 Transform
 ---------
@@ -138,43 +143,90 @@ discarded and ``STATUS.sched_late`` is set. Only lanes that were busy at the sna
 and where the lowest lane in capture range already has a collision in this search the candidate
 causes none. Ties on ``C`` go to the lowest ``m``.
 
+The search ends 12,392 cycles after the group's last sample is on the lane bus. The scheduler then
+reads the ``N`` candidates (at most 64) once for the power pass, one per cycle, takes the end events
+of all ``LANES`` lanes and the candidates again two cycles apart, and finally removes the ``R``
+entries that leave the table (at most 16), one per cycle. The decision is ready ``3*N + 2*LANES + 14 + R`` cycles after the search ends, at most 230
+cycles with four lanes, and so at most 12,622 cycles after the group's last sample.
+
 Masks and capture range
 -----------------------
 
-With ``d(m1, m2) = ((m1 - m2 + 512) mod 1024) - 512``, a candidate at bin ``m`` lies in busy lane
-``L``'s mask when ``|d(m, bin[L])| <= 3``. The mask covers the carrier bin, its neighbours and the
-lines that the bit-sync pattern puts 400 Hz (two bins) either side, at bin centre or half a bin
-off. A candidate lies in ``L``'s capture range when ``3 < |d| <= CAPTURE``.
+With ``d(m1, m2) = ((m1 - m2 + 512) mod 1024) - 512``, a candidate at bin ``m`` with power ``C``
+lies in busy lane ``L``'s mask when ``|d(m, bin[L])| <= 3``, or when it is weak against the lane's
+power ``S[L]`` at a line position:
+
+* ``4 <= |d| <= 7`` and ``4*C <= S[L]``
+* ``8 <= |d| <= 23`` and ``8*C <= S[L]``
+
+For a lane busy at the snapshot, ``S[L]`` is the sum of ``C`` over the search's candidates with
+``|d(m, bin[L])| <= 3`` (34 bits, 0 when there is none). A lane assigned earlier in the same search
+sums the ``C`` of its own candidate and of the later candidates within ``|d| <= 3`` of its bin, and
+starts again when it is taken over. A candidate lies in ``L``'s capture range when
+``3 < |d| <= CAPTURE`` and it lies in no busy lane's mask.
+
+The inner mask covers the carrier bin, its neighbours and the lines that the bit-sync pattern puts
+400 Hz (two bins) either side, at bin centre or half a bin off. The pattern is a 400 Hz square
+wave of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of the power of the
+two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
+off its lane's bin, a line can therefore fall on any bin from 4 to 23 off. In the model no line
+beyond 22 bins reaches a ``DET_THRESHOLD`` of ``0x0010_0000`` at 11,000 counts over four frames. The
+factors come from the model's line-margin check, over lone beacons of 2,000 to 11,000 counts,
+offsets of 0 to 0.5 bin, ``DET_THRESHOLD`` ``0x0100_0000``, ``0x0040_0000`` and ``0x0010_0000`` and
+``DET_FRAMES`` 1 and 4. The strongest line found is ``0.113*S[L]`` from 4 to 7 bins and
+``0.044*S[L]`` beyond, which leaves a margin of 2.2 and 2.8, so leakage and noise do not turn a line
+into a carrier. A carrier that exceeds a quarter of ``S[L]`` (an eighth beyond 7 bins) is not a
+line and collides. The reference is the sum rather than the largest candidate because a modulated
+lane's carrier and both two-bin lines all count in it. Against the largest candidate the lines
+reach 0.21 while a carrier 4.7 dB below a beacon can measure 0.26, which leaves no factor with
+margin.
 
 Carrier table
 -------------
 
-The scheduler remembers up to 16 carriers in a table. An entry is either barred (its lane ended
-by record or time-out) or pending (no lane was free for it). A candidate matches a barred entry
-when ``|d| <= 3``, the width of a lane's mask, because the end of a burst still shows its
-modulation lines in the next search. It matches a pending entry when ``|d| <= 1``. An entry that
-no candidate of a search matches is removed after that search, every candidate of the search
-counting, masked ones included. When the table is full a new entry is dropped and
-``STATUS.table_overflow`` is set. An end event bars the first entry that it matches, which keeps
-its bin.
+The scheduler remembers up to 16 carriers in a table. An entry is barred by record or barred by
+time-out (its lane ended that way), or pending (no lane was free for it). A candidate matches a
+barred entry when ``|d| <= 3``, the width of a lane's inner mask, and a pending entry when
+``|d| <= 1``.
+
+The end of a burst still shows its carrier and modulation lines in the search whose snapshot
+reports the end. An entry barred by record therefore also covers every candidate within
+``|d| <= 23`` in that search, and it is removed after it, matched or not, so that a new burst at
+the same frequency is assigned in the next search. Any other entry that no candidate of a search
+matches is removed after that search, every candidate of the search counting, masked ones
+included. An entry barred by time-out thus lasts while its carrier does.
+
+An end event matches entries as a candidate does, with ``|d| <= 3`` for any barred entry. It bars
+the first entry that it matches with its own kind (record or time-out), and the entry keeps its
+bin. When the table is full a new entry is dropped and ``STATUS.table_overflow`` is set.
 
 Decision
 --------
 
-1. Each end event in the snapshot, in ascending lane order, enters the table as barred, or turns
-   the first entry that it matches barred.
-2. Candidates are taken in ascending ``m``:
+1. Each end event in the snapshot, in ascending lane order, enters the table as barred with its
+   kind, or turns the first entry that it matches barred with its kind.
+2. A pass over every candidate sums ``S[L]`` for each lane busy at the snapshot.
+3. Candidates are taken in ascending ``m``:
 
-   a. A candidate in a busy lane's mask belongs to the lowest such lane and is passed over. Lanes
-      assigned earlier in the same search count as busy with their new bins.
-   b. A candidate that matches a barred entry is passed over.
-   c. A candidate that matches no entry and lies in the capture range of a busy lane is a
-      collision on the lowest such lane. A lane gets at most one collision per search.
-   d. A candidate that is not passed over is assigned to the lowest free lane, if there is one,
-      and its pending entry, if any, is removed. Where no lane is free, a candidate that matched no
-      entry becomes a pending entry, so that its collision is reported once.
+   a. A candidate in the mask of a lane busy at the snapshot belongs to the lowest such lane and
+      is passed over. Lanes assigned earlier in the same search count as busy with their new bins,
+      and a candidate in their masks is passed over too, unless it outweighs one of them (d).
+   b. A candidate that matches a barred entry, or lies within ``|d| <= 23`` of an entry barred by
+      record, is passed over.
+   c. A candidate that matches no entry and lies in the capture range of a lane busy at the
+      snapshot is a collision on the lowest such lane. A lane gets at most one collision per
+      search.
+   d. A candidate that is not passed over takes the lowest lane assigned earlier in the same
+      search whose candidate (power ``C[L]``) it outweighs, and the lane takes its bin and ``F8``.
+      It outweighs that candidate when ``|d| <= 3`` and ``C > C[L]``, when ``4 <= |d| <= 7`` and
+      ``4*C[L] <= C``, or when ``8 <= |d| <= 23`` and ``8*C[L] <= C``, that is when the lane's
+      candidate is a side lobe or a line of this one. A frame that cuts a preamble shows side lobes
+      a few bins off, and the lowest of them comes first. Otherwise the candidate is assigned to
+      the lowest free lane, if there is one. Either way its pending entry, if any, is removed.
+      Where no lane is free, a candidate that matched no entry becomes a pending entry, so that
+      its collision is reported once.
 
-3. A collision command carries the refined frequency of the lane's own carrier: the ``F8`` of the
+4. A collision command carries the refined frequency of the lane's own carrier: the ``F8`` of the
    candidate with the largest ``C`` within ``|d| <= 1`` of ``bin[L]``, or the lane's mixer
    frequency where there is none.
 
@@ -288,7 +340,8 @@ output register and the lane ends and is free.
 
 A lane that has not found its frame by its 1,024th live decimated sample after assignment ends by
 time-out and sends nothing. The 1,024th sample can still find the frame. The locked flag of the
-record is the lock count's state after sample ``n``. Every end is reported to the scheduler with the lane's bin.
+record is the lock count's state after sample ``n``. Every end is reported to the scheduler with
+the lane's bin and its kind, record or time-out.
 
 Output register
 ---------------
