@@ -117,6 +117,8 @@ module burst_sched #(
   logic compare_fresh_mask;
   logic [LANES-1:0] compare_near;
   logic [LANES-1:0] compare_takeover;
+  logic compare_takeover_any;
+  // a copy of the item's power for the sums, away from the compare stage's fanout
   logic [31:0] compare_power;
   logic [LANES-1:0] compare_capture;
   logic [LANES-1:0] compare_stronger;
@@ -202,11 +204,12 @@ module burst_sched #(
   assign free_lanes = ~working_busy;
   assign barred_hit = |(compare_match & entry_barred);
   assign entry_hit = |compare_match;
-  assign passed = compare_busy_mask || (compare_fresh_mask && !(|compare_takeover)) || barred_hit;
+  // a lane assigned in this search masks the candidate only when the candidate does not take one over
+  assign passed = compare_busy_mask || (compare_fresh_mask && !compare_takeover_any) || barred_hit;
   assign table_full = &entry_valid;
   assign stale = |(entry_valid & (~entry_seen | entry_record));
-  assign assigning = |compare_takeover || |free_lanes;
-  assign assign_lane = |compare_takeover ? takeover_lane : free_lane;
+  assign assigning = compare_takeover_any || |free_lanes;
+  assign assign_lane = compare_takeover_any ? takeover_lane : free_lane;
 
   always_comb begin
     free_lane = '0;
@@ -362,6 +365,7 @@ module burst_sched #(
       compare_fresh_mask <= 1'b0;
       compare_near <= '0;
       compare_takeover <= '0;
+      compare_takeover_any <= 1'b0;
       compare_power <= '0;
       compare_capture <= '0;
       compare_stronger <= '0;
@@ -526,6 +530,7 @@ module burst_sched #(
       compare_fresh_mask <= |(mask_hit & cmd_assign);
       compare_near <= near_mask;
       compare_takeover <= takeover;
+      compare_takeover_any <= |takeover;
       compare_power <= probe_power;
       compare_capture <= near_capture & snap_busy;
       compare_stronger <= near_carrier & snap_busy & stronger;
@@ -550,7 +555,7 @@ module burst_sched #(
               cmd_f8ref[lane] <= probe_f8;
             end
             if (compare_near[lane] && cmd_assign[lane]) begin
-              lane_power[lane] <= lane_power[lane] + 34'(probe_power);
+              lane_power[lane] <= lane_power[lane] + 34'(compare_power);
             end
           end
           if (!passed) begin
@@ -561,8 +566,8 @@ module burst_sched #(
               cmd_assign[assign_lane] <= 1'b1;
               cmd_bin[assign_lane] <= probe_bin;
               cmd_f8[assign_lane] <= probe_f8;
-              lane_power[assign_lane] <= 34'(probe_power);
-              taken_power[assign_lane] <= probe_power;
+              lane_power[assign_lane] <= 34'(compare_power);
+              taken_power[assign_lane] <= compare_power;
             end
           end
         end
