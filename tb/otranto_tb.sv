@@ -778,6 +778,10 @@ module otranto_tb;
 
   // resets
   task automatic power_up();
+    // a run in a list starts on a clock edge of the run before, where the monitors would race
+    // the reset; they check from the reset's end, as in a run of its own
+    record_monitor_on = 1'b0;
+    ring_monitor_on = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(posedge ring_clk);
