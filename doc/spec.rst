@@ -145,7 +145,9 @@ bus, the scheduler takes a snapshot of the lanes: each lane's busy bit and assig
 end event (record or time-out, with its bin) since the previous snapshot. The snapshot reflects
 every sample before ``k*P + 1023``. The scheduler then decides its commands from the snapshot and
 the search's candidates, and the lanes carry them out on sample ``(k+1)*P``, before they process it.
-A collision command for a lane that has ended by the apply sample is ignored.
+A collision command for a lane that has ended by the apply sample is ignored. Where ``enable`` is
+cleared and set again before sample ``(k+1)*P``, the lanes carry the commands out on sample 0 of the
+new numbering instead.
 A decision that is not ready by then still updates the carrier table, but its commands are
 discarded and ``STATUS.sched_late`` is set. Only lanes that were busy at the snapshot can collide,
 and where the lowest lane in capture range already has a collision in this search the candidate
@@ -154,8 +156,9 @@ causes none. Ties on ``C`` go to the lowest ``m``.
 The search ends 12,392 cycles after the group's last sample is on the lane bus. The scheduler then
 reads the ``N`` candidates (at most 64) once for the power pass, one per cycle, takes the end events
 of all ``LANES`` lanes and the candidates again two cycles apart, and finally removes the ``R``
-entries that leave the table (at most 16), one per cycle. The decision is ready ``3*N + 2*LANES + 14 + R`` cycles after the search ends, at most 230
-cycles with four lanes, and so at most 12,622 cycles after the group's last sample.
+entries that leave the table (at most 16), one per cycle. The decision is ready
+``3*N + 2*LANES + 14 + R`` cycles after the search ends, at most 230 cycles with four lanes, and so
+at most 12,622 cycles after the group's last sample.
 
 Masks and capture range
 -----------------------
@@ -175,8 +178,8 @@ starts again when it is taken over. A candidate lies in ``L``'s capture range wh
 
 The inner mask covers the carrier bin, its neighbours and the lines that the bit-sync pattern puts
 400 Hz (two bins) either side, at bin centre or half a bin off. The pattern is a 400 Hz square
-wave of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of the power of the
-two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
+wave of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of the power of
+the two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
 off its lane's bin, a line can therefore fall on any bin from 4 to 23 off. In the model no line
 beyond 22 bins reaches a ``DET_THRESHOLD`` of ``0x0010_0000`` at 11,000 counts over four frames. The
 factors come from the model's line-margin check, over lone beacons of 2,000 to 11,000 counts,
