@@ -115,13 +115,9 @@ def search(acc, threshold):
     left = np.roll(acc, 1)
     right = np.roll(acc, -1)
     hits = np.nonzero((acc >= threshold) & (acc > left) & (acc >= right))[0]
-    candidates = []
-    overflow = False
+    found = []
     for m in hits:
         m = int(m)
-        if len(candidates) == CANDIDATE_WORDS:
-            overflow = True
-            break
         c = int(acc[m])
         d = int(right[m]) - int(left[m])
         q = 0
@@ -129,8 +125,9 @@ def search(acc, threshold):
             if 8 * abs(d) >= step * c:
                 q = step
         r = q if d > 0 else (-q if d < 0 else 0)
-        candidates.append({"m": m, "r": r, "C": c, "F8": (8 * m + r) % 8192})
-    return candidates, overflow
+        found.append({"m": m, "r": r, "C": c, "F8": (8 * m + r) % 8192})
+    # the memory keeps the first 64, and the peak registers follow every candidate
+    return found[:CANDIDATE_WORDS], len(found) > CANDIDATE_WORDS, peak(found)
 
 
 def peak(candidates):
@@ -141,8 +138,9 @@ def peak(candidates):
     return best
 
 
-def peak_registers(candidates):
-    best = peak(candidates)
+def peak_registers(candidates, best=None):
+    if best is None:
+        best = peak(candidates)
     if best is None:
         return len(candidates), 0, 0
     return len(candidates), best["m"] | ((best["r"] & 7) << 10), best["C"]
@@ -407,6 +405,7 @@ class Lane:
         self.model = model
         self.index = index
         self.busy = False
+        self.f8 = 0
         self.loop = CarrierLoop(model.kp, model.ki)
         self.buffer = [(0, 0)] * BUFFER_WORDS
         self.write_pointer = 0
@@ -765,10 +764,10 @@ class Otranto:
             lane.advance(until)
 
     def lane_status(self, lane):
-        value = int(lane.busy)
+        value = (lane.f8 & 0x1FFF) << 16
         if lane.busy:
-            value |= (int(lane.loop.locked) << 1) | (int(lane.bit_sync or lane.frame_found) << 2)
-            value |= (int(lane.frame_found) << 3) | ((lane.f8 & 0x1FFF) << 16)
+            value |= 1 | (int(lane.loop.locked) << 1) | (int(lane.bit_sync or lane.frame_found) << 2)
+            value |= int(lane.frame_found) << 3
         return value
 
     def registers(self):
@@ -777,7 +776,8 @@ class Otranto:
         for i, lane in enumerate(self.lanes):
             values[0x20 + i] = self.lane_status(lane)
         if self.searches:
-            count, peak_bin, peak_power = peak_registers(self.searches[-1]["candidates"])
+            last = self.searches[-1]
+            count, peak_bin, peak_power = peak_registers(last["candidates"], last["peak"])
         else:
             count, peak_bin, peak_power = 0, 0, 0
         values[0x0F] = count
@@ -807,7 +807,7 @@ class Otranto:
                 k += 1
                 continue
             frames = 0
-            candidates, overflow = search(acc, self.threshold)
+            candidates, overflow, best = search(acc, self.threshold)
             acc = np.zeros(1024, dtype=np.int64)
 
             snapshot = start + 1023
@@ -833,6 +833,7 @@ class Otranto:
             apply = (k + 1) * p
             self.run_lanes(apply)
             search_log = {"frame": k, "snapshot": snapshot, "apply": apply, "candidates": candidates,
+                          "peak": best,
                           "overflow": overflow, "assignments": assignments, "collisions": collisions,
                           "ends": ends, "ignored": [], "passed": self.scheduler.passed,
                           "table": [(e["bin"], e["state"]) for e in self.scheduler.table]}

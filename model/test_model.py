@@ -204,8 +204,25 @@ def test_fft_check_fails_on_a_bad_table():
 def test_search_refinement():
     acc = np.zeros(1024, dtype=np.int64)
     acc[99:102] = [40, 100, 70]
-    candidates, _ = om.search(acc, 50)
+    candidates, _, _ = om.search(acc, 50)
     assert [(c["m"], c["r"], c["F8"]) for c in candidates] == [(100, 2, 802)]
+
+
+def test_peak_registers_follow_candidates_past_the_memory():
+    acc = np.zeros(1024, dtype=np.int64)
+    acc[0:200:2] = 100
+    acc[180] = 500
+    candidates, overflow, best = om.search(acc, 50)
+    assert len(candidates) == 64 and overflow
+    assert om.peak_registers(candidates, best) == (64, 180, 500)
+
+
+def test_idle_lane_status_keeps_its_frequency():
+    xr = np.zeros(4096, dtype=np.int64)
+    model = om.Otranto(xr, xr)
+    model.lanes[1].busy = False
+    model.lanes[1].f8 = 0x123
+    assert model.lane_status(model.lanes[1]) == 0x123 << 16
 
 
 # decimator
