@@ -105,7 +105,14 @@ set core_area [box_area $core]
 set start [expr {($scan_area + $macro_area) / $core_area}]
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 note [format "utilization %.1f %% from the scan netlist, %.1f %% placed" [expr {100 * $start}] [expr {100 * $placed}]]
-if {abs($start - $target_utilization) > 0.01} {
+# the outline is fixed at the RTL freeze, so a frozen core is held to its size and the starting
+# utilization target to a derived one
+if {$frozen_core ne "derive"} {
+  lassign $frozen_core frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 0.005 || abs($core_height - $frozen_height) > 0.005} {
+    fail [format "core %.2f x %.2f um, the frozen core is %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+  }
+} elseif {abs($start - $target_utilization) > 0.01} {
   fail [format "starting utilization %.1f %%, the floorplan target is %.0f %%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
 }
 

@@ -103,9 +103,13 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [um [$core_site getHeight]]
 set site_width [um [$core_site getWidth]]
 set column_inset [snap $column_inset $site_width]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+if {$frozen_core ne "derive"} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+  set core_height [snap [expr {$core_area / $core_width}] $row_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set x0 $core_margin_x
@@ -326,8 +330,8 @@ proc report {file line} {
   puts $line
 }
 report $file "cells $counts (named, traced, left over)"
-report $file [format "standard cells %.0f um2 with scan flip-flops, macros %.0f um2, utilization %.2f" \
-  $cell_area $macro_area $utilization]
+report $file [format "standard cells %.0f um2 with scan flip-flops, macros %.0f um2, utilization %.3f" \
+  $cell_area $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 report $file [format "core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.3f mm2)" \
   $core_width $core_height [expr {$core_width * $core_height * 1e-6}] \
   $die_width $die_height [expr {$die_width * $die_height * 1e-6}]]

@@ -105,6 +105,10 @@ set clock_trunk_layers Metal4-Metal5
 # floorplan
 set utilization 0.62
 set aspect_ratio 1.5
+
+# the core that release 1.1's scan netlist gave at 62% and 1.5 to 1, fixed at its RTL freeze, so
+# later netlists keep it; FROZEN_CORE=derive sizes the core from the netlist again
+set frozen_core [env_or FROZEN_CORE {2505.12 1670.76}]
 set halo 40.0
 set core_margin_x 10.08
 set core_margin_y 11.34
