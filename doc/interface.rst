@@ -266,8 +266,8 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
      - 0
      - bit 0 ``twiddle_loaded``, bit 1 ``sweep_done``, bit 2 ``fft_late``, bit 3 ``sched_late``,
        bit 4 ``cand_overflow``, bit 5 ``table_overflow``, bit 6 ``enable``, bits 25:16 lanes busy;
-       bits 2 to 5 are set by their events and hold until a core reset or, in release 1.2, a
-       write with a 1 in their bit (see below)
+       bits 2 to 5 are set by their events and hold until a core reset or, from release 1.2 on,
+       a write with a 1 in their bit (see below)
    * - 03
      - ``TW_PTR``
      - RW
@@ -363,9 +363,9 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
    * - 30
      - ``REVISION``
      - R
-     - 1
-     - the layout's revision: 1 in release 1.2; releases 1.0 and 1.1 read zero here, as at any
-       unused address
+     - 2
+     - the layout's revision: 2 in release 1.3 and 1 in release 1.2; releases 1.0 and 1.1 read
+       zero here, as at any unused address
 
 Status flags
 ------------
@@ -375,15 +375,15 @@ source: the channelizer for ``fft_late``, the scheduler for ``sched_late``, the 
 ``cand_overflow`` and the lane table for ``table_overflow``. In releases 1.0 and 1.1 a flag holds
 until a core reset, and a write to ``STATUS`` is ignored.
 
-In release 1.2 a write to ``STATUS`` clears each of bits 5:2 whose written data bit is 1 and leaves
-the others (write one to clear). Bits 0, 1, 6 and 25:16 stay read-only, so a write of any value to
-them changes nothing. The write takes effect in the core cycle in which it executes, like any other
-register write, and a flag whose event comes in that same cycle is set after it, so an event is
-never lost. Software that reads ``STATUS`` and writes back the value read therefore clears exactly
-the flags it saw; one that was set between the read and the write stays set. The status field of a
-housekeeping record is ``STATUS`` in the cycle after the ``HOUSEKEEPING`` write executes, before
-or after a clear as the two were executed. Software tells the releases apart by ``REVISION``, since
-``ID`` is the same in all three.
+From release 1.2 on, a write to ``STATUS`` clears each of bits 5:2 whose written data bit is 1 and
+leaves the others (write one to clear). Bits 0, 1, 6 and 25:16 stay read-only, so a write of any
+value to them changes nothing. The write takes effect in the core cycle in which it executes, like
+any other register write, and a flag whose event comes in that same cycle is set after it, so an
+event is never lost. Software that reads ``STATUS`` and writes back the value read therefore clears
+exactly the flags it saw; one that was set between the read and the write stays set. The status
+field of a housekeeping record is ``STATUS`` in the cycle after the ``HOUSEKEEPING`` write executes,
+before or after a clear as the two were executed. Software tells the releases apart by ``REVISION``,
+since ``ID`` is the same in all of them.
 
 Twiddle load
 ------------
@@ -437,12 +437,12 @@ Where requests meet
        when its next message ends drops that message
    * - collision and assignment in one search
      - both are carried out; the new carrier gets a free lane and the busy lane replays
-   * - ``STATUS`` write clearing a flag and that flag's event in the same cycle (release 1.2)
+   * - ``STATUS`` write clearing a flag and that flag's event in the same cycle (from release 1.2)
      - the flag is set after the cycle
-   * - ``STATUS`` write and ``HOUSEKEEPING`` write (release 1.2)
+   * - ``STATUS`` write and ``HOUSEKEEPING`` write (from release 1.2)
      - executed in the order of their frames, one register access at a time, so the record's
        status field shows the flags as they stood before the clear or after it
-   * - core reset followed at once by a ``STATUS`` write (release 1.2)
+   * - core reset followed at once by a ``STATUS`` write (from release 1.2)
      - the reset clears the flags, an event in the first core cycle after it sets its flag, and
        the write, which executes no sooner than any first write after a core reset, clears the
        flags set since then whose bit is 1

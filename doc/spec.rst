@@ -177,20 +177,19 @@ starts again when it is taken over. A candidate lies in ``L``'s capture range wh
 ``3 < |d| <= CAPTURE`` and it lies in no busy lane's mask.
 
 The inner mask covers the carrier bin, its neighbours and the lines that the bit-sync pattern puts
-400 Hz (two bins) either side, at bin centre or half a bin off. The pattern is a 400 Hz square
-wave of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of the power of
-the two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
+400 Hz (two bins) either side, at bin centre or half a bin off. The pattern is a 400 Hz square wave
+of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of the power of the
+two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
 off its lane's bin, a line can therefore fall on any bin from 4 to 23 off. In the model no line
 beyond 22 bins reaches a ``DET_THRESHOLD`` of ``0x0010_0000`` at 11,000 counts over four frames. The
 factors come from the model's line-margin check, over lone beacons of 2,000 to 11,000 counts,
 offsets of 0 to 0.5 bin, ``DET_THRESHOLD`` ``0x0100_0000``, ``0x0040_0000`` and ``0x0010_0000`` and
 ``DET_FRAMES`` 1 and 4. The strongest line found is ``0.113*S[L]`` from 4 to 7 bins and
 ``0.044*S[L]`` beyond, which leaves a margin of 2.2 and 2.8, so leakage and noise do not turn a line
-into a carrier. A carrier that exceeds a quarter of ``S[L]`` (an eighth beyond 7 bins) is not a
-line and collides. The reference is the sum rather than the largest candidate because a modulated
-lane's carrier and both two-bin lines all count in it. Against the largest candidate the lines
-reach 0.21 while a carrier 4.7 dB below a beacon can measure 0.26, which leaves no factor with
-margin.
+into a carrier. A carrier that exceeds a quarter of ``S[L]`` (an eighth beyond 7 bins) is not a line
+and collides. The reference is the sum rather than the largest candidate because a modulated lane's
+carrier and both two-bin lines all count in it. Against the largest candidate the lines reach 0.21
+while a carrier 4.7 dB below a beacon can measure 0.26, which leaves no factor with margin.
 
 Carrier table
 -------------
@@ -534,4 +533,5 @@ The four error flags of ``STATUS`` take their events from registered one-cycle p
 transformed, ``sched_late`` from the scheduler when a decision misses its apply sample,
 ``cand_overflow`` from the detector when a search finds a 65th candidate, and ``table_overflow``
 from the scheduler when a new entry finds the carrier table full. A flag is set in the cycle after
-its pulse. In release 1.2 this holds also when a write clears the flag in the pulse's cycle.
+its pulse. From release 1.2 on this holds also when a write clears the flag in the pulse's
+cycle.

@@ -27,6 +27,7 @@ module otranto_tb;
   localparam logic [7:0] ADDR_RING_DROPS = 8'h12;
   localparam logic [7:0] ADDR_LANE_STATUS = 8'h20;
   localparam logic [7:0] ADDR_REVISION = 8'h30;
+  localparam logic [31:0] REVISION_VALUE = 32'd2;
 
   localparam logic [7:0] OP_WRITE = 8'h40;
   localparam logic [7:0] OP_READ = 8'h80;
@@ -2017,7 +2018,7 @@ module otranto_tb;
     check_record_status(seen + record_first, 32'd0, $sformatf("%s, record behind the earliest clear", what));
     wait_sweep();
     check_register(ADDR_STATUS, STATUS_SWEEP, what);
-    check_register(ADDR_REVISION, 32'd1, what);
+    check_register(ADDR_REVISION, REVISION_VALUE, what);
     check_register(ADDR_ID, id_value, what);
   endtask
 
@@ -2101,16 +2102,16 @@ module otranto_tb;
     build_tones(1, 65);
 
     // identification and writes with no flag set
-    check_register(ADDR_REVISION, 32'd1, "REVISION after power-up");
+    check_register(ADDR_REVISION, REVISION_VALUE, "REVISION after power-up");
     check_register(ADDR_ID, 32'h0A5A_0000 + lanes, "ID after power-up");
     wait_sweep();
     check_idle_writes(STATUS_SWEEP, "no flag set");
     ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
     check_register(ADDR_STATUS, STATUS_SWEEP, "no flag set, after a write of ones");
     ring_write(ADDR_REVISION, 32'd0);
-    check_register(ADDR_REVISION, 32'd1, "REVISION after a write of zeros");
+    check_register(ADDR_REVISION, REVISION_VALUE, "REVISION after a write of zeros");
     ring_write(ADDR_REVISION, 32'hFFFF_FFFF);
-    check_register(ADDR_REVISION, 32'd1, "REVISION after a write of ones");
+    check_register(ADDR_REVISION, REVISION_VALUE, "REVISION after a write of ones");
     check_register(ADDR_ID, id_value, "ID after writes to STATUS and REVISION");
     check_register(8'h2F, 32'd0, "unused address below REVISION");
     check_register(8'h31, 32'd0, "unused address above REVISION");
