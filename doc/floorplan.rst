@@ -26,6 +26,11 @@ in the die. Both offsets are multiples of the Metal5 track pitch of 0.42 um and 
 so every rail lies on a Metal5 track and the reserved tracks fall in the same place in every row
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
+The outline is fixed at the RTL freeze. The core of 2,505.12 x 1,670.76 um that release 1.1's scan
+netlist gave stands in the flow settings, and later netlists are placed in it: release 1.3's scan
+netlist of 122,482 cells fills it to 63.3%. ``FROZEN_CORE=derive`` sizes the core from the netlist
+again.
+
 The synthesized netlists give these outlines. The rows for 4 and 8 lanes are floorplan reports of
 the RTL frozen at commit ``5715607`` (the 4-lane row is that of the release 1.1 layout), and the
 row for 10 lanes is from the RTL of release 1.0:
@@ -372,7 +377,8 @@ Checks
 The check script reads the placed database and fails when one of these targets is missed:
 
 * core ratio 1.5 within 0.03, die at most 7 mm2;
-* starting utilization from the scan netlist within one point of 62%;
+* the core at its frozen size, or, where the core is derived, starting utilization from the scan
+  netlist within one point of 62%;
 * every macro fixed, at R0 or MX, north-edge macros at R0, south-edge macros at MX, lane buffers on
   an edge, macros a halo apart and none in the southwest corner;
 * every cell placed and none inside a macro halo;
