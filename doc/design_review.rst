@@ -266,6 +266,61 @@ release 1.1's sign-off configuration, flow scripts and RTL.
      - The sign-off command's antenna, routing and slack checks on the ECO layout, and the stricter
        antenna check of its GDS (run 21).
 
+Release 1.3
+===========
+
+Release 1.2's RTL was worked through the specification's rules with legal input, and five cases
+lost or corrupted data. Two of them followed from the specification's own scheduler rules. Each
+fix changed the specification or the interface, the reference model where it models the rule, and
+the RTL, and each has a testbench run that fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Four or more ``HOUSEKEEPING`` writes while ``rec_ready`` is low give three records. The
+       fourth request meets a pending one with the record queue full and is dropped uncounted.
+     - high
+     - The write waits, as a ``TW_DATA`` write does, while the record output cannot keep its
+       request (interface, Where requests meet).
+     - ``hk_queue_full``
+   * - DR-24
+     - A disable in the middle of a frame leaves the channelizer collecting, so the new frame 0 is
+       skipped with ``fft_late`` and the old frame is completed with new samples.
+     - high
+     - A disable drops the frame being collected and takes it out of the detector's group
+       (specification, Frames).
+     - ``disable_cut_frame``
+   * - DR-25
+     - A beacon that starts within 0.4 bin of one whose record has just come out matches the
+       barred entry in every search and never gets a lane.
+     - high
+     - End events carry their kind. A record's entry bars its carrier and lines for one search, a
+       time-out's while it lasts (specification, Carrier table).
+     - ``beacon_follows``
+   * - DR-26
+     - The bit-sync pattern's third and fifth harmonics, 6 and 10 bins off, lie in the capture
+       range of a strong beacon's lane and take lanes or collide with it, and the beacon's record
+       can be lost.
+     - high
+     - A busy lane's mask also holds weak candidates up to 23 bins off, against the power of its
+       own lines (specification, Masks and capture range).
+     - ``beacon_lines``, and the workload run's collision on a harmonic line
+   * - DR-27
+     - Each reset clears the other domain's side of the crossing asynchronously, so a write can
+       commit in part when ``ring_rst_n`` falls in its commit cycle, and ``RD_DATA`` and
+       ``RING_DROPS`` can take values from registers cleared in mid-cycle.
+     - high
+     - The other domain's clear passes a two-flip-flop synchronizer in the receiving clock and acts
+       synchronously (interface, Resets).
+     - ``reset_commit`` with the crossing probed (``make reset-commit``)
+
 Results of the flow runs
 ========================
 
