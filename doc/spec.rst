@@ -501,8 +501,10 @@ RTL freeze
 The RTL of release 1.1 is frozen at commit ``5715607``. Its scan netlist of 117,983 cells and nine
 SRAMs fills 62% of a core of 2,505.12 x 1,670.76 um (4.185 mm2), in a die of 2,525.28 x
 1,693.44 um (4.276 mm2) with the 1.5 to 1 aspect ratio of the floorplan. Release 1.0's RTL was
-frozen at commit ``1eb578a``, with 127,800 cells in a die of 2,582.40 x 1,731.24 um (4.471 mm2). A later change of the RTL needs a
-reason from a sign-off report, a review or a failing test, and is recorded with that reason.
+frozen at commit ``1eb578a``, with 127,800 cells in a die of 2,582.40 x 1,731.24 um (4.471 mm2).
+A later change of the RTL needs a reason from a sign-off report, a review or a failing test, and is
+recorded with that reason. Release 1.3's RTL changes for the five failing cases of design review
+DR-23 to DR-27 and is laid out in release 1.1's outline.
 
 Releases
 ========
@@ -527,6 +529,10 @@ Releases
      - an ECO on release 1.1's routed database, with release 1.1's outline, pins, placement,
        clock tree and power grid
      - ``STATUS`` bits 5:2 are cleared by a write of ones, and ``REVISION`` at 30 reads 1
+   * - 1.3
+     - release 1.2's RTL with the fixes of design review DR-23 to DR-27
+     - the flow from the RTL, on release 1.1's outline
+     - ``REVISION`` reads 2, and a ``HOUSEKEEPING`` write waits while the record output is full
 
 The four error flags of ``STATUS`` take their events from registered one-cycle pulses:
 ``fft_late`` from the channelizer when a frame is skipped because the previous one is still being
