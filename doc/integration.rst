@@ -8,24 +8,9 @@ horizontal Metal5 track in four over its core is left empty for the chip's own w
 clocks, ``clk`` at 127.5 MHz and ``ring_clk`` at 25 MHz, which are asynchronous to each other, and
 two timing modes: ``func`` for operation and ``shift`` for scan shift.
 
-The layout figures are those of the routed block of release 1.1, built by the flow of commit
-``7b6f0b0`` from the RTL frozen at commit ``5715607``, and the figures of the views are those that
-``make views`` wrote from that layout. Each table names the target or report that gives its figures.
-The clock check, the compliance check and the reserved-track probe ran on the same layout through
-``make own-checks``, and the sign-off figures are those of run 19. Figures marked [#rc]_ rest on the
-one extraction described under Parasitics.
-
-Release 1.2 is an ECO on that layout (run 21). It keeps the pins, the outline, the placement of
-every cell of release 1.1, the clock tree and the power grid, and adds 36 cells and removes 17 in
-the ring interface. ``make eco-views`` writes the views again from the ECO's database: its
-abstract is byte for byte release 1.1's, and its timing views and constraints pass the same checks
-and probes. Their arcs move by a few picoseconds where rerouted nets pass, and the constraints
-take other registers of the same arrival as clock references. ``ring_clk``'s minimum period is
-4.942 ns in ``func`` and 4.574 ns in ``shift`` at the slow corner, and the largest recovery of
-``rst_n`` before ``clk`` in ``shift`` at the slow corner 4.053 ns, 25 ps over release 1.1's. On the
-ECO's layout the clock check gives ``clk`` insertion and skew of 2.635 and 0.201 ns at the slow
-corner, 1.711 and 0.134 ns at typ and 1.183 and 0.103 ns at fast, and ``ring_clk`` 0.927 and 0.011,
-0.614 and 0.008, and 0.433 and 0.006 ns. The tables below give release 1.1's figures.
+The figures are those of release 1.3, laid out from the RTL by the flow of this commit, and of the
+views, checks and probes run on that layout. Each table names the target or report that gives its
+figures. Figures marked [#rc]_ rest on the one extraction described under Parasitics.
 
 Views
 =====
@@ -87,11 +72,11 @@ origin at the southwest corner of the die.
    * - ``time_count``, ``smp_q``, ``smp_i``, ``smp_valid``, ``rst_n``
      - west
      - Metal3
-     - y 428.40 to 489.72
+     - y 425.04 to 486.36
    * - ``rec_data``, ``rec_ready``, ``rec_valid``, ``rec_last``
      - east
      - Metal3
-     - y 580.44 to 902.16
+     - y 575.40 to 1,028.16
    * - ``ring_rst_n``, ``ring_out_frame``, ``ring_out``, ``ring_in_frame``, ``ring_in``,
        ``ring_clk``
      - north
@@ -100,7 +85,7 @@ origin at the southwest corner of the die.
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x 10.56 to 196.80
+     - x 10.56 to 188.16
    * - ``VDD``, ``VSS``
      - straps over the core
      - TopMetal1
@@ -124,37 +109,32 @@ every other arc from the clock pin.
    * - Corner
      - ``clk`` insertion (ns)
      - ``clk`` skew (ns)
-     - ``clk`` mean arrival (ns)
      - ``ring_clk`` insertion (ns)
      - ``ring_clk`` skew (ns)
    * - slow
-     - 2.635
-     - 0.201
-     - 2.547
-     - 0.926
-     - 0.012
+     - 2.750
+     - 0.194
+     - 0.987
+     - 0.011
    * - typ
-     - 1.711
-     - 0.133
-     - 1.639
-     - 0.614
-     - 0.008
+     - 1.757
+     - 0.096
+     - 0.646
+     - 0.012
    * - fast
-     - 1.182
-     - 0.102
-     - 1.132
-     - 0.433
-     - 0.006
+     - 1.218
+     - 0.072
+     - 0.450
+     - 0.012
 
 Insertion is the latest arrival over a clock's sinks, and skew the spread of their arrivals. Both
 are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), which
-``make own-checks`` runs on the routed block with the wires extracted. The mean arrival is the one
-that the sign-off command's timing takes as the reference of the port budgets, and is read from the
-figures ``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``).
-The trees have 13,808 ``clk`` sinks and 312 ``ring_clk``
-sinks. The chip's tree must deliver ``clk`` to the block's pin about
-one mean arrival ahead of the chip's registers that exchange data with the block, so that both
-sides see the same edge.
+``make own-checks`` runs on the routed block with the wires extracted. The trees have 14,163 ``clk``
+sinks and 311 ``ring_clk`` sinks. The mean arrival at the sinks is the reference of the port budgets
+in the sign-off command's timing, and is given at each corner by the figures
+``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``). The
+chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's
+registers that exchange data with the block, so that both sides see the same edge.
 
 Port budgets
 ============
@@ -248,33 +228,26 @@ Timing views
 ============
 
 Each timing view is written with only its own corner's libraries loaded, from its mode's
-constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ at the reset
-pins and in the minimum period of ``ring_clk``. With ``test_mode`` high the reset pins reach every
-flip-flop through the reset tree, so the recovery before ``clk`` at the pin grows by about 5.2 ns at
-the slow corner. The minimum period of ``ring_clk`` is 4.943 ns in ``func`` and 4.572 ns in
-``shift`` at the slow corner, and 2.176 and 2.054 ns at the fast corner, far below its 40 ns period
-in either mode. The arc is the period less the smallest slack between two ``ring_clk`` registers,
-recovery included. The reset mux of ``u_ring_reset`` passes the synchronizer's ``stage2`` to the
-ring's reset pins with ``test_mode`` low and ``ring_rst_n`` itself with it high. In ``func`` the
-smallest slack is therefore the recovery from ``u_ring_reset.stage2`` to
-``u_ring.u_crossing.read_data[1]`` (35.057 ns at the slow corner). In ``shift`` that path starts at
-the pin instead, and the smallest slack is the data path from ``u_ring.u_crossing.request`` to
-``u_ring.u_queue.slot[2][19]`` (35.428 ns in both modes). Both slacks are from ``report_checks`` on
-the views' own inputs. The difference follows from the modes and not from the flow. These lines of
-the constraints, the slow views and their logs show it:
+constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ only at the
+reset pins. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
+the recovery before ``clk`` at the pin grows by about 6.3 ns at the slow corner. The views carry
+these recovery checks as setup arcs (``setup_rising``) of the reset pins, and neither pin has a
+hold or removal arc.
 
-.. code-block:: text
+The minimum period of ``ring_clk`` is 5.734 ns at the slow corner, 3.722 ns at typ and 2.529 ns at
+fast in both modes, far below its 40 ns period. The arc is the period less the smallest slack
+between two ``ring_clk`` registers, recovery included. Both modes constrain ``ring_clk`` alike, at
+40 ns with the same margins and budgets. The smallest slack is that of the data path from
+``u_ring.u_crossing.request`` to ``u_ring.u_queue.slot[1][15]``, 34.266 ns at the slow corner in
+both modes, so the arc is the same in both. The reset mux of ``u_ring_reset`` passes the
+synchronizer's ``stage2`` to the ring's reset pins with ``test_mode`` low and ``ring_rst_n`` itself
+with it high, so only ``func`` times a recovery from a ``ring_clk`` register. Its smallest slack,
+from ``u_ring_reset.stage2`` to ``u_ring.u_node.data[31]``, is 37.150 ns, more than the data
+path's. Both slacks are from ``report_checks`` on the views' own inputs.
 
-   otranto_func.sdc         set_case_analysis 0 [get_ports test_mode]
-   otranto_shift.sdc        set_case_analysis 1 [get_ports test_mode]
-   otranto_func_slow.lib    values("4.94315");   (ring_clk, minimum_period)
-   otranto_shift_slow.lib   values("4.57237");
-   9_views_func_slow.log    views: func slow: ring_rst_n to the flip-flops it clears, slack 6.777 ns
-   9_views_shift_slow.log   views: shift slow: ring_rst_n to the flip-flops it clears, slack 2.881 ns
-
-Away from the reset pins the two modes are 370.78 ps apart, which is this arc at the
-slow corner. Every other arc agrees within 0.19 ps, every table has the same shape in both modes,
-and every pin, the scan ports included, carries the same arcs in both modes.
+Away from the reset pins every arc of the two modes agrees within 0.46 ps, and every pin, the scan
+ports included, carries the same arcs in both. One table, of ``rec_data[36]`` at the slow corner,
+has a load point fewer in ``func``, and the point left out lies on the line between its neighbours.
 
 .. list-table:: Recovery before the clock at the pin, largest value of the view's table [#rc]_
    :header-rows: 1
@@ -286,24 +259,24 @@ and every pin, the scan ports included, carries the same arcs in both modes.
      - fast (ns)
    * - ``rst_n`` to ``clk``
      - ``func``
-     - -1.196
-     - -0.739
-     - -0.513
+     - -1.325
+     - -0.837
+     - -0.585
    * - ``rst_n`` to ``clk``
      - ``shift``
-     - 4.028
-     - 2.586
-     - 1.656
+     - 4.995
+     - 3.138
+     - 2.029
    * - ``ring_rst_n`` to ``ring_clk``
      - ``func``
-     - 0.775
-     - 0.486
-     - 0.326
+     - 0.646
+     - 0.433
+     - 0.302
    * - ``ring_rst_n`` to ``ring_clk``
      - ``shift``
-     - 4.666
-     - 2.956
-     - 1.936
+     - 2.809
+     - 1.793
+     - 1.180
 
 ``make views-check`` prints this table from the timing views (``views: recovery`` lines), and the
 comparison of the two modes away from the reset pins on the line that follows them.
@@ -313,9 +286,12 @@ A top therefore times scan shift, and the release of the resets in test, with th
 Resets
 ======
 
-Both resets are active low, asserted asynchronously and released through a two-flip-flop
-synchronizer in their own clock. A domain leaves reset on the second rising edge of its clock after
-its pin rises. With ``test_mode`` high the pins act on the flip-flops directly.
+Both resets are active low. Each pin resets its own domain asynchronously and releases it through a
+two-flip-flop synchronizer in the domain's clock, so the domain leaves reset on the second rising
+edge of its clock after the pin rises. Each pin also clears the other domain's side of the ring
+crossing through a two-flip-flop synchronizer in that domain's clock, whose output is a synchronous
+clear, so this clear starts and ends at the receiving clock's edges. With ``test_mode`` high each
+pin acts on its own domain's flip-flops directly.
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +301,11 @@ its pin rises. With ``test_mode`` high the pins act on the flip-flops directly.
      - Minimum assertion
      - Release
    * - ``rst_n``
-     - core, and the crossing's ring side through a synchronizer
+     - core, and the crossing's ring side by a synchronous clear in ``ring_clk``
      - 4 ``ring_clk`` cycles (160 ns)
      - second ``clk`` edge after the pin rises
    * - ``ring_rst_n``
-     - register ring, and the crossing's core side through a synchronizer
+     - register ring, and the crossing's core side by a synchronous clear in ``clk``
      - 4 ``ring_clk`` cycles (160 ns)
      - second ``ring_clk`` edge after the pin rises
 
@@ -351,34 +327,35 @@ fit in what the block leaves of that bound:
      - fast (ns)
    * - ``rst_n``
      - ``func``
-     - 7.381
-     - 7.560
-     - 7.657
+     - 7.335
+     - 7.532
+     - 7.641
    * - ``rst_n``
      - ``shift``
-     - 2.121
-     - 4.217
-     - 5.479
+     - 0.988
+     - 3.544
+     - 5.036
    * - ``ring_rst_n``
      - ``func``
-     - 6.777
-     - 7.172
+     - 6.760
+     - 7.163
      - 7.386
    * - ``ring_rst_n``
      - ``shift``
-     - 2.881
-     - 4.698
-     - 5.773
+     - 4.757
+     - 5.901
+     - 6.568
 
 Each timing view stage of ``make views`` prints its row of this table
 (``views: MODE CORNER: PIN to the flip-flops it clears``), which stays in the stage's log,
 ``build/otranto/logs/9_views_MODE_CORNER.log``.
 
-The ``shift`` figures bind, because there each pin reaches every flip-flop of its domain directly.
-Note that a top that applies the same bound through a view reads more slack than this table gives,
-4.356 ns for ``rst_n`` in ``shift`` at the slow corner (``make views-top``). The recovery arc of a
-view already has the clock insertion taken off, and ignoring clock latency at the top drops it a
-second time, so the table is the figure to use.
+In ``func`` a pin clears its own domain's reset synchronizer and the first stage of the other
+domain's clear synchronizer. The ``shift`` figures bind, because there each pin also reaches every
+flip-flop of its domain directly. Note that a top that applies the same bound through a view reads
+more slack than this table gives, 3.301 ns for ``rst_n`` in ``shift`` at the slow corner
+(``make views-top``). The recovery arc of a view already has the clock insertion taken off, and
+ignoring clock latency at the top drops it a second time, so the table is the figure to use.
 
 Scan
 ====
@@ -394,21 +371,21 @@ through another buffer.
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0, 1, 3, 5, 7, 9, 11
+   * - 0, 4, 8
      - ``clk``
-     - 1,061
-   * - 2, 4, 6, 8, 10, 12
+     - 1,088
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
      - ``clk``
-     - 1,062
+     - 1,089
    * - 13
      - ``ring_clk``
-     - 312
+     - 311
 
 The placement stage writes the chains to ``build/otranto/reports/scan_chains.rpt``, one line a chain
 with its clock and length.
 
 In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns. In operation both are
-low. ``scan_en`` drives a tree of 2,017 buffers to its 14,112 loads, the scan enables and the clock
+low. ``scan_en`` drives a tree of 2,069 buffers to its 14,466 loads, the scan enables and the clock
 gates' test enables, and neither pin is timed in any view. The tree is reported on the ``scan:``
 lines of the placement stage's log (``build/otranto/logs/4_place.log``), and ``make scan`` prints
 the number of scan flip-flops.
@@ -477,7 +454,7 @@ The layer, pitch, offset and width are those of the rules stage's report
 and their span, and the abstract stage of ``make views`` prints the openings.
 
 On the routed block, from which its GDS is streamed, the compliance check (``make compliance``)
-finds no shape on any reserved track (0 of 47,785 Metal5 shapes). With a 0.2 um Metal5 wire on each
+finds no shape on any reserved track (0 of 48,345 Metal5 shapes). With a 0.2 um Metal5 wire on each
 of the 995 tracks across the core, the router's design rule check finds no marker (``make
 reserved-probe``). For the abstract, the router's check of a top with a wire on
 each of the 995 tracks finds no marker (``abstract:`` line of ``make views-check``). The probe's
@@ -531,27 +508,27 @@ which a top cannot see through a view. The budgets then count from the clock edg
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - setup from a west input (``time_count[25]``)
-     - 3.792
-     - 3.941
-     - 4.061
-   * - setup to an east output (``rec_data[9]``)
-     - -0.081
-     - 1.301
-     - 2.084
-   * - hold from a west input (``time_count[36]``, ``smp_q[10]`` at fast)
-     - -1.732
-     - -1.128
-     - -0.798
-   * - hold to an east output (``rec_data[52]``, ``rec_data[37]`` at typ)
-     - 2.987
-     - 1.875
-     - 1.261
+   * - setup from a west input (``time_count[31]``)
+     - 4.035
+     - 4.089
+     - 4.154
+   * - setup to an east output (``rec_last``)
+     - -0.295
+     - 1.156
+     - 1.973
+   * - hold from a west input (``smp_i[6]``)
+     - -1.836
+     - -1.225
+     - -0.889
+   * - hold to an east output (``rec_data[26]``)
+     - 3.079
+     - 1.929
+     - 1.307
 
 ``make views-top`` prints these paths for each mode and corner (``top:`` lines).
 
-The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.73 ns
-after the clock at the block's pin, and the outputs change up to 3.79 ns after it at the slow corner.
+The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.84 ns
+after the clock at the block's pin, and the outputs change up to 4.00 ns after it at the slow corner.
 Both close once the chip's tree delivers the block's clock early by about the mean arrival, as under
 Clocks, because the budgets then count from the same edge as inside the block.
 
@@ -594,6 +571,6 @@ then runs the checks on bad inputs, which they must fail. The abstract as the ro
 with Metal5 obstructed over the whole die, has all 995 tracks blocked and gives 995 markers. The
 bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin). A copy of the
 views whose ``otranto_func_slow.lib`` gives the ``ring_clk`` minimum period as
-``values : "4.94315";`` fails on that line (``ALTERED_VIEW`` names another timing view).
+``values : "5.73391";`` fails on that line (``ALTERED_VIEW`` names another timing view).
 
 .. [#rc] Rests on the single extraction of the routed block's wires (see Parasitics).
