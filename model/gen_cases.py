@@ -906,6 +906,75 @@ def case_beacon_lines():
     return beacon_case([e], i, q, LINES_THRESHOLD, problems, [3, 0, LINES_POLL, 0, 0, 0, 0, 0, 0, 1])
 
 
+# timeout_barred
+
+BARRED_PERIOD = 2048
+BARRED_SEARCHES = 4
+BARRED_READ = 256
+BARRED_STATUS = (((1 << LANES) - 1) << 16) | om.FFT_LATE | om.SCHED_LATE
+
+
+class RecordEnds(list):
+    """end events that all report a record, as a lane whose end kind is stuck at record gives them"""
+
+    def append(self, event):
+        super().append(event[:3] + ("record",))
+
+
+def barred_run(i, q, reads, record_ends=False):
+    model = om.Otranto(i, q, t0=T0, lanes=LANES, frame_period=BARRED_PERIOD, det_frames=1, threshold=THRESHOLD,
+                       capture=CAPTURE, pll_gains=PLL_GAINS)
+    if record_ends:
+        model.end_events = RecordEnds()
+    model.run(probes=probe_times(reads))
+    return model
+
+
+def case_timeout_barred():
+    """an unmodulated carrier that a lane takes, times out on and outlasts by several searches"""
+    tone = Emitter("U", 0, 412, 0, 6000, kind="carrier", length=1 << 20)
+    assign = BARRED_PERIOD
+    timeout = assign + 63 + (om.TIMEOUT_SAMPLES - 1) * 64
+    report = timeout // BARRED_PERIOD + 1
+    applies = [(k + 1) * BARRED_PERIOD for k in range(report, report + BARRED_SEARCHES)]
+    times = [assign + BARRED_READ] + [apply + BARRED_READ for apply in applies]
+    n = times[-1] + READ_WINDOW + TAIL
+    i, q = build_signal(n, [tone], 101)
+
+    # a lane's status where the model gives it, and the busy bits and late flags of STATUS
+    reads = [(t, 0x20 + lane, 0) for t in times for lane in range(LANES)]
+    reads += [(t, STATUS, BARRED_STATUS) for t in times]
+    model = barred_run(i, q, reads)
+    reads = [(t, a, lane_status_mask(model, t, a - 0x20) if a >= 0x20 else m) for t, a, m in reads]
+    entries = sorted(read_entries(model, reads), key=lambda entry: entry[0])
+    problems = check_bursts(model, [tone])
+    bursts = [(b["lane"], b["assigned"], b.get("end"), b.get("end_sample")) for b in model.bursts()]
+    if bursts != [(0, assign, "timeout", timeout)]:
+        problems.append("not one assignment on lane 0 at %d with a time-out at %d: %s" % (assign, timeout, bursts))
+    if timeout % BARRED_PERIOD == 1023:
+        problems.append("the time-out falls on a snapshot sample")
+    barred = [s["apply"] for s in model.searches if (tone.m, "barred") in s["table"]]
+    if barred != applies:
+        problems.append("the time-out's entry is not held from its report to the end: %s" % barred)
+    busy = [t for t, _, address, data, mask in entries if address == STATUS and data & mask]
+    if busy != [times[0]]:
+        problems.append("a lane busy at reads %s" % busy)
+
+    # the same stream with every end reported as a record
+    record = barred_run(i, q, reads, record_ends=True)
+    retaken = [b["assigned"] for b in record.bursts()[1:]]
+    differ = [t for t, _, address, data, mask in entries if (record.probe_values[t][address] ^ data) & mask]
+    if not retaken or retaken[0] != applies[1] or not differ:
+        problems.append("with record ends the carrier is retaken at %s and reads differ at %s" % (retaken, differ))
+    lines = ["time-out at %d, reported by the search applied at %d; reads at %s" % (
+        timeout, applies[0], ", ".join(str(t) for t in times)),
+        "with record ends: lane retaken at %s, reads differ at %s" % (
+        ", ".join(str(t) for t in retaken) or "none", ", ".join(str(t) for t in sorted(set(differ))) or "none")]
+    return {"model": model, "emitters": [tone], "problems": problems, "lines": lines, "i": i, "q": q,
+            "records": [], "gaps": [], "setup": setup_entries(BARRED_PERIOD, 1, THRESHOLD), "entries": entries,
+            "meta": [3, 0, 0, 0, 0, 0, 0, 0, 0, 0]}
+
+
 SETUPS = {"twiddle": (TWIDDLE_PERIOD, TWIDDLE_FRAMES)}
 
 CASES = {
@@ -918,6 +987,7 @@ CASES = {
     "disable_cut_frame": case_disable_cut_frame,
     "beacon_follows": case_beacon_follows,
     "beacon_lines": case_beacon_lines,
+    "timeout_barred": case_timeout_barred,
 }
 
 
