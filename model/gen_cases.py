@@ -975,6 +975,103 @@ def case_timeout_barred():
             "meta": [3, 0, 0, 0, 0, 0, 0, 0, 0, 0]}
 
 
+# disable_cut_group
+
+GROUP_FRAMES = 2
+# the first cut frame would be its group's second, the other its group's first
+GROUP_FRAMES_CUT = [None, 700, None, 400, None, None]
+
+
+def group_registers(powers, threshold, cut_rule=None):
+    """CAND_COUNT, PEAK_BIN and PEAK_POWER after each whole frame, powers None for a cut frame
+
+    a cut frame leaves the group's count as it was; cut_rule "counted" keeps it in the count instead,
+    and "ended" ends the group at the cut without a search
+    """
+    count = 0
+    last = False
+    acc = np.zeros(1024, dtype=np.int64)
+    registers = (0, 0, 0)
+    result = []
+    for power in powers:
+        count = 1 if last else count + 1
+        last = count >= GROUP_FRAMES
+        if power is None:
+            if cut_rule != "counted":
+                count -= 1
+            last = cut_rule == "ended"
+            continue
+        acc = om.usat32(acc + power)
+        if last:
+            registers = om.peak_registers(om.search(acc, threshold)[0])
+            acc = np.zeros(1024, dtype=np.int64)
+        result.append(registers)
+    return result
+
+
+def case_disable_cut_group():
+    """frames cut by a disable in the middle of a search group, at DET_FRAMES 2"""
+    table = om.twiddle_from_words(om.twiddle_words())
+    n = sum(cut or CUT_PERIOD for cut in GROUP_FRAMES_CUT) + CUT_TAIL
+    i, q = beacon.quantize(np.zeros(n, dtype=complex), CUT_NOISE, 111)
+    gaps = []
+    entries = []
+    powers = []
+    reads = []
+    position = 0
+    follows_whole = False
+    for cut in GROUP_FRAMES_CUT:
+        if follows_whole:
+            gaps.append((position, FRAME_GAP))
+        if cut is None:
+            powers.append(frame_power(i[position:position + 1024], q[position:position + 1024], table))
+            position += CUT_PERIOD
+            reads.append(position)
+        else:
+            powers.append(None)
+            position += cut
+            entries.append((position - 1, WRITE, 0x01, CONTROL_DISABLE, 0))
+            entries.append((position - 1, WRITE, 0x01, CONTROL_ENABLE, 0))
+            gaps.append((position, ENABLE_GAP))
+        follows_whole = cut is None
+    gaps.append((position, FRAME_GAP))
+
+    # the threshold leaves some 30 candidates in the first search
+    whole = [p for p in powers if p is not None]
+    acc = om.usat32(whole[0] + whole[1])
+    peaks = (acc > np.roll(acc, 1)) & (acc >= np.roll(acc, -1))
+    threshold = int(np.sort(acc[peaks])[::-1][CUT_CANDIDATES - 1])
+
+    expected = group_registers(powers, threshold)
+    problems = []
+    searched = [registers for registers in expected if registers[0]]
+    if len(set(searched)) != 2 or not all(8 <= registers[0] <= 60 for registers in searched):
+        problems.append("searches give %s" % sorted(set(searched)))
+    alone = om.peak_registers(om.search(whole[1], threshold)[0])
+    if alone == expected[1]:
+        problems.append("the frame after the first cut gives the group's peak alone")
+    lines = ["threshold %d, reads at %s" % (threshold, ", ".join(str(t) for t in reads))]
+    for rule in ("counted", "ended"):
+        wrong = group_registers(powers, threshold, rule)
+        if wrong == expected:
+            problems.append("a cut frame %s gives the same reads" % rule)
+        lines.append("cut frame %s: reads differ after whole frames %s" % (
+            rule, [index for index, (a, b) in enumerate(zip(expected, wrong)) if a != b]))
+    for at, (count, peak_bin, peak_power) in zip(reads, expected):
+        entries += [
+            (at, READ, PEAK_BIN, peak_bin, 0x1FFF),
+            (at, READ, PEAK_POWER, peak_power, 0xFFFFFFFF),
+            (at, READ, CAND_COUNT, count, 0x7F),
+            (at, READ, STATUS, 0, om.FFT_LATE),
+        ]
+        lines.append("after sample %d: %d candidates, PEAK_BIN %03x, PEAK_POWER %d" % (
+            at, count, peak_bin, peak_power))
+    entries.sort(key=lambda entry: entry[0])
+    return {"i": i, "q": q, "setup": setup_entries(CUT_PERIOD, GROUP_FRAMES, threshold), "entries": entries,
+            "records": [], "gaps": gaps, "meta": [3, 0, 0, 0, 0, 0, 0, 0, len(gaps), 0], "problems": problems,
+            "lines": lines}
+
+
 SETUPS = {"twiddle": (TWIDDLE_PERIOD, TWIDDLE_FRAMES)}
 
 CASES = {
@@ -988,6 +1085,7 @@ CASES = {
     "beacon_follows": case_beacon_follows,
     "beacon_lines": case_beacon_lines,
     "timeout_barred": case_timeout_barred,
+    "disable_cut_group": case_disable_cut_group,
 }
 
 
