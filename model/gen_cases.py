@@ -911,6 +911,8 @@ def case_beacon_lines():
 BARRED_PERIOD = 2048
 BARRED_SEARCHES = 4
 BARRED_READ = 256
+# one carrier for each lane, taken in ascending bin order
+BARRED_BINS = (300, 412, 520, 640)
 BARRED_STATUS = (((1 << LANES) - 1) << 16) | om.FFT_LATE | om.SCHED_LATE
 
 
@@ -931,15 +933,16 @@ def barred_run(i, q, reads, record_ends=False):
 
 
 def case_timeout_barred():
-    """an unmodulated carrier that a lane takes, times out on and outlasts by several searches"""
-    tone = Emitter("U", 0, 412, 0, 6000, kind="carrier", length=1 << 20)
+    """unmodulated carriers that every lane takes, times out on and outlasts by several searches"""
+    tones = [Emitter("U%d" % lane, 0, m, 0, 6000, kind="carrier", length=1 << 20)
+             for lane, m in enumerate(BARRED_BINS)]
     assign = BARRED_PERIOD
     timeout = assign + 63 + (om.TIMEOUT_SAMPLES - 1) * 64
     report = timeout // BARRED_PERIOD + 1
     applies = [(k + 1) * BARRED_PERIOD for k in range(report, report + BARRED_SEARCHES)]
     times = [assign + BARRED_READ] + [apply + BARRED_READ for apply in applies]
     n = times[-1] + READ_WINDOW + TAIL
-    i, q = build_signal(n, [tone], 101)
+    i, q = build_signal(n, tones, 101)
 
     # a lane's status where the model gives it, and the busy bits and late flags of STATUS
     reads = [(t, 0x20 + lane, 0) for t in times for lane in range(LANES)]
@@ -947,30 +950,32 @@ def case_timeout_barred():
     model = barred_run(i, q, reads)
     reads = [(t, a, lane_status_mask(model, t, a - 0x20) if a >= 0x20 else m) for t, a, m in reads]
     entries = sorted(read_entries(model, reads), key=lambda entry: entry[0])
-    problems = check_bursts(model, [tone])
-    bursts = [(b["lane"], b["assigned"], b.get("end"), b.get("end_sample")) for b in model.bursts()]
-    if bursts != [(0, assign, "timeout", timeout)]:
-        problems.append("not one assignment on lane 0 at %d with a time-out at %d: %s" % (assign, timeout, bursts))
+    problems = check_bursts(model, tones)
+    bursts = sorted((b["lane"], b["assigned"], b.get("end"), b.get("end_sample")) for b in model.bursts())
+    if bursts != [(lane, assign, "timeout", timeout) for lane in range(LANES)]:
+        problems.append("not one assignment on each lane at %d with a time-out at %d: %s" % (assign, timeout, bursts))
     if timeout % BARRED_PERIOD == 1023:
         problems.append("the time-out falls on a snapshot sample")
-    barred = [s["apply"] for s in model.searches if (tone.m, "barred") in s["table"]]
-    if barred != applies:
-        problems.append("the time-out's entry is not held from its report to the end: %s" % barred)
+    for tone in tones:
+        barred = [s["apply"] for s in model.searches if (tone.m, "barred") in s["table"]]
+        if barred != applies:
+            problems.append("the time-out's entry of bin %d is not held from its report to the end: %s"
+                            % (tone.m, barred))
     busy = [t for t, _, address, data, mask in entries if address == STATUS and data & mask]
     if busy != [times[0]]:
         problems.append("a lane busy at reads %s" % busy)
 
     # the same stream with every end reported as a record
     record = barred_run(i, q, reads, record_ends=True)
-    retaken = [b["assigned"] for b in record.bursts()[1:]]
+    retaken = sorted(b["assigned"] for b in record.bursts() if b["assigned"] != assign)
     differ = [t for t, _, address, data, mask in entries if (record.probe_values[t][address] ^ data) & mask]
-    if not retaken or retaken[0] != applies[1] or not differ:
+    if retaken != [applies[1]] * LANES or not differ:
         problems.append("with record ends the carrier is retaken at %s and reads differ at %s" % (retaken, differ))
     lines = ["time-out at %d, reported by the search applied at %d; reads at %s" % (
         timeout, applies[0], ", ".join(str(t) for t in times)),
         "with record ends: lane retaken at %s, reads differ at %s" % (
         ", ".join(str(t) for t in retaken) or "none", ", ".join(str(t) for t in sorted(set(differ))) or "none")]
-    return {"model": model, "emitters": [tone], "problems": problems, "lines": lines, "i": i, "q": q,
+    return {"model": model, "emitters": tones, "problems": problems, "lines": lines, "i": i, "q": q,
             "records": [], "gaps": [], "setup": setup_entries(BARRED_PERIOD, 1, THRESHOLD), "entries": entries,
             "meta": [3, 0, 0, 0, 0, 0, 0, 0, 0, 0]}
 
