@@ -132,8 +132,9 @@ are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), whi
 ``make own-checks`` runs on the routed block with the wires extracted. The trees have 14,163 ``clk``
 sinks and 311 ``ring_clk`` sinks. The mean arrival at the sinks is the reference of the port budgets
 in the sign-off command's timing, and is given at each corner by the figures
-``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``). The
-chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's
+``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``): in
+run 22 2.663, 1.705 and 1.174 ns for ``clk`` and 1.008, 0.653 and 0.453 ns for ``ring_clk`` at
+the slow, typ and fast corners. The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's
 registers that exchange data with the block, so that both sides see the same edge.
 
 Port budgets
