@@ -472,9 +472,10 @@ product on two multipliers over two cycles instead of four in one. Each lane is 
 against 25,836, and the sizing rule, applied again over ``LANES`` from 4 to 10, still gives 4: four
 lanes make 117,974 cells, five about 141,000.
 
-As built, the block has 117,974 synthesized cells by the sign-off command's count (117,983 by the
-synthesis report, which the outline below uses), about 23,400 in each lane, and nine SRAM
-instances:
+As built in release 1.1, the block has 117,974 synthesized cells by the sign-off command's count
+(117,983 by the synthesis report, which the outline below uses), about 23,400 in each lane. Release
+1.3 has 122,473, of which 8,572 are the scheduler's and about 23,560 each lane's. Both have nine
+SRAM instances:
 
 .. list-table::
    :header-rows: 1
