@@ -230,3 +230,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - 0
      - 0
      - 1.98
+   * - :doc:`22 <22_release_1_3>`
+     - b9be8cd
+     - 4
+     - GDS, full sign-off, SIGNOFF PASS, release 1.3
+     - +0.206
+     - 0
+     - +0.145 (fast)
+     - 0
+     - 0
+     - 2.05
