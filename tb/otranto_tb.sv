@@ -1521,9 +1521,7 @@ module otranto_tb;
         met = probe_access_active === 1'b1 && probe_access_done === 1'b1;
       end
       commits_met += met;
-      ring_rst_n = 1'b0;
-      wait_ns(160.0 + random_below(40));
-      ring_rst_n = 1'b1;
+      pulse_ring_reset(0.0, 160.0 + random_below(40));
       @(posedge ring_clk);
       wait_core_awake();
       core_side_watch = 1'b0;
@@ -1567,9 +1565,7 @@ module otranto_tb;
         met = probe_answered === 1'b1;
       end
       answers_met += met;
-      rst_n = 1'b0;
-      wait_ns(160.0 + random_below(40));
-      rst_n = 1'b1;
+      pulse_core_reset(0.0, 160.0 + random_below(40));
       @(posedge ring_clk);
       wait_core_awake();
       ring_side_watch = 1'b0;
@@ -1596,10 +1592,7 @@ module otranto_tb;
       fork
         begin
           repeat (trial) @(posedge ring_clk);
-          wait_ns(40.0 - lead);
-          rst_n = 1'b0;
-          wait_ns(170.0);
-          rst_n = 1'b1;
+          pulse_core_reset(40.0 - lead, 170.0);
         end
       join_none
       ring_write(ADDR_CAPTURE, fifth);
