@@ -27,14 +27,18 @@ def lone_beacon(amplitude, offset, start, frame_period, det_frames, threshold, l
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--factor", type=int, default=om.LINE_FACTOR)
-    parser.add_argument("--far-factor", type=int, default=om.FAR_LINE_FACTOR)
+    parser.add_argument("--factors", default=",".join(str(f) for _, f in om.LINE_FACTORS),
+                        help="factors of the distance bands, comma separated (the model's by default)")
     parser.add_argument("--noise", type=int, default=20)
     parser.add_argument("--margin", type=float, default=2.0)
     args = parser.parse_args()
+    factors = [int(f) for f in args.factors.split(",")]
+    if len(factors) != len(om.LINE_FACTORS):
+        parser.error("%d factors for %d bands" % (len(factors), len(om.LINE_FACTORS)))
+    bands = [(reach, factor) for (reach, _), factor in zip(om.LINE_FACTORS, factors)]
 
     # every line must reach a lane's mask, so the scheduler takes none of them
-    om.LINE_FACTOR = om.FAR_LINE_FACTOR = 1 << 40
+    om.LINE_FACTORS = tuple((reach, 1 << 40) for reach, _ in om.LINE_FACTORS)
     strongest = {}
     runs = 0
     for frame_period, det_frames, threshold in CONFIGURATIONS:
@@ -60,7 +64,7 @@ def main():
     print("%d runs, strongest line against the power within the lane's mask" % runs)
     print("%8s %10s %10s %8s" % ("|d|", "C/S", "factor", "margin"))
     for d in sorted(strongest):
-        factor = args.factor if d <= om.THIRD_REACH else (args.far_factor if d <= om.LINE_REACH else None)
+        factor = next((f for reach, f in bands if d <= reach), None)
         margin = 1 / (strongest[d] * factor) if factor else 0.0
         good = factor is not None and margin >= args.margin
         ok = ok and good

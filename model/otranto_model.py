@@ -20,10 +20,9 @@ CANDIDATE_WORDS = 64
 MASK_REACH = 3
 BARRED_REACH = MASK_REACH
 PENDING_REACH = 1
-THIRD_REACH = 7
 LINE_REACH = 23
-LINE_FACTOR = 4
-FAR_LINE_FACTOR = 8
+# (largest |d|, factor): a line at |d| from a lane's bin is weaker than S[L]/factor
+LINE_FACTORS = ((7, 4), (11, 8), (15, 16), (19, 32), (23, 64))
 
 
 def sat16(x):
@@ -548,10 +547,11 @@ class Lane:
 
 def line_factor(distance):
     """how much weaker than the lane's own candidates a line at this distance must be"""
-    if MASK_REACH < distance <= THIRD_REACH:
-        return LINE_FACTOR
-    if THIRD_REACH < distance <= LINE_REACH:
-        return FAR_LINE_FACTOR
+    if distance <= MASK_REACH:
+        return None
+    for reach, factor in LINE_FACTORS:
+        if distance <= reach:
+            return factor
     return None
 
 

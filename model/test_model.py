@@ -558,8 +558,7 @@ def test_comparable_carrier_beside_a_beacon_collides():
 
 
 def test_collision_check_fails_when_every_line_position_is_masked(monkeypatch):
-    monkeypatch.setattr(om, "LINE_FACTOR", 1)
-    monkeypatch.setattr(om, "FAR_LINE_FACTOR", 1)
+    monkeypatch.setattr(om, "LINE_FACTORS", tuple((reach, 1) for reach, _ in om.LINE_FACTORS))
     _, first, _ = carrier_beside_a_beacon()
     assert list(first["collisions"]) != [0]
 

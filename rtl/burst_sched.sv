@@ -32,7 +32,6 @@ module burst_sched #(
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ITEM_BITS = 7;
   localparam logic [4:0] MASK_REACH = 5'd3;
-  localparam logic [4:0] THIRD_REACH = 5'd7;
   localparam logic [4:0] LINE_REACH = 5'd23;
 
   typedef enum logic [2:0] {
@@ -49,6 +48,21 @@ module burst_sched #(
     logic [9:0] offset;
     offset = difference + {5'd0, limit};
     return offset <= {4'd0, limit, 1'b0};
+  endfunction
+
+  // a power times the line factor of a distance within LINE_REACH: 4 up to 7 bins, 8 up to 11,
+  // 16 up to 15, 32 up to 19 and 64 up to 23
+  function automatic logic [37:0] line_scaled(input logic [31:0] power, input logic [9:0] difference);
+    if (close_to(difference, 5'd7)) begin
+      return {4'd0, power, 2'd0};
+    end else if (close_to(difference, 5'd11)) begin
+      return {3'd0, power, 3'd0};
+    end else if (close_to(difference, 5'd15)) begin
+      return {2'd0, power, 4'd0};
+    end else if (close_to(difference, 5'd19)) begin
+      return {1'd0, power, 5'd0};
+    end
+    return {power, 6'd0};
   endfunction
 
   state_t state;
@@ -139,7 +153,6 @@ module burst_sched #(
 
   logic [9:0] lane_difference [LANES];
   logic [LANES-1:0] near_mask;
-  logic [LANES-1:0] near_third;
   logic [LANES-1:0] near_line;
   logic [LANES-1:0] near_capture;
   logic [LANES-1:0] near_carrier;
@@ -156,20 +169,17 @@ module burst_sched #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_difference[lane] = probe_bin - working_bin[lane];
       near_mask[lane] = close_to(lane_difference[lane], MASK_REACH);
-      near_third[lane] = close_to(lane_difference[lane], THIRD_REACH);
       near_line[lane] = close_to(lane_difference[lane], LINE_REACH);
       near_capture[lane] = close_to(lane_difference[lane], {1'b0, cfg_capture});
       near_carrier[lane] = close_to(lane_difference[lane], 5'd1);
       stronger[lane] = !has_best[lane] || (probe_power > best_power[lane]);
 
-      // lines: 4*C <= S up to 7 bins off, 8*C <= S beyond
-      line_weak[lane] = near_third[lane] ? ({probe_power, 2'b00} <= lane_power[lane])
-                                         : ({probe_power, 3'b000} <= {1'b0, lane_power[lane]});
+      // lines: factor*C <= S, the factor growing with the distance
+      line_weak[lane] = line_scaled(probe_power, lane_difference[lane]) <= {4'd0, lane_power[lane]};
       mask_hit[lane] = near_mask[lane] || (near_line[lane] && line_weak[lane]);
 
       // the lane's own candidate would be a line of this one, or is its weaker neighbour
-      takeover_line[lane] = near_third[lane] ? ({taken_power[lane], 2'b00} <= {2'b00, probe_power})
-                                             : ({taken_power[lane], 3'b000} <= {3'b000, probe_power});
+      takeover_line[lane] = line_scaled(taken_power[lane], lane_difference[lane]) <= {6'd0, probe_power};
       takeover[lane] = cmd_assign[lane] && (near_mask[lane] ? (probe_power > taken_power[lane])
                                                             : (near_line[lane] && takeover_line[lane]));
     end
