@@ -60,10 +60,11 @@ A taken frame ends after its own 1,024 samples.
 
 The frame gap rule follows from the scheduler, whose decision must be ready before sample
 ``(k+1)*P``, which arrives ``P - 1023`` sample spacings after the group's last sample. The decision
-is ready at most 12,622 cycles after that sample (Burst scheduler, Snapshot and apply), so the
-rule is ``(P - 1023) * spacing >= 12,622`` cycles. At the testbench's 16-cycle spacing ``P`` must be
-at least 1,812. The rule also covers the transform, which with its unload takes 11,354 cycles from
-the frame's last sample. The default of 1,088 serves the nominal rate, about 622 cycles per sample.
+is ready at most ``12,614 + 2*LANES`` cycles after that sample (12,622 with four lanes, Burst
+scheduler, Snapshot and apply), so the rule is ``(P - 1023) * spacing >= 12,614 + 2*LANES`` cycles.
+At the 16-cycle spacing ``P`` must be at least 1,812 with four lanes and 1,813 with ten. The rule
+also covers the transform, which with its unload takes 11,354 cycles from the frame's last sample.
+The default of 1,088 serves the nominal rate, about 622 cycles per sample.
 
 A disable (``CONTROL.enable`` written 0) drops a frame that is still being collected. The cut frame
 is not transformed, does not count in the detector's group and sets no flag, so frame 0 after the
@@ -157,18 +158,44 @@ The search ends 12,392 cycles after the group's last sample is on the lane bus. 
 reads the ``N`` candidates (at most 64) once for the power pass, one per cycle, takes the end events
 of all ``LANES`` lanes and the candidates again two cycles apart, and finally removes the ``R``
 entries that leave the table (at most 16), one per cycle. The decision is ready
-``3*N + 2*LANES + 14 + R`` cycles after the search ends, at most 230 cycles with four lanes, and so
-at most 12,622 cycles after the group's last sample.
+``3*N + 2*LANES + 14 + R`` cycles after the search ends, at most ``222 + 2*LANES`` cycles, and so
+at most ``12,614 + 2*LANES`` cycles after the group's last sample (12,622 with four lanes).
 
 Masks and capture range
 -----------------------
 
 With ``d(m1, m2) = ((m1 - m2 + 512) mod 1024) - 512``, a candidate at bin ``m`` with power ``C``
-lies in busy lane ``L``'s mask when ``|d(m, bin[L])| <= 3``, or when it is weak against the lane's
-power ``S[L]`` at a line position:
+lies in busy lane ``L``'s mask when ``|d(m, bin[L])| <= 3``, or when ``4 <= |d| <= 23`` and it is
+weak against the lane's power ``S[L]``, that is ``k*C <= S[L]`` with the line factor ``k`` of its
+distance:
 
-* ``4 <= |d| <= 7`` and ``4*C <= S[L]``
-* ``8 <= |d| <= 23`` and ``8*C <= S[L]``
+.. list-table::
+   :header-rows: 1
+
+   * - ``|d|``
+     - ``k``
+     - Strongest line found
+     - Margin
+   * - 4 to 7
+     - 4
+     - ``0.113*S[L]``
+     - 2.2
+   * - 8 to 11
+     - 8
+     - ``0.044*S[L]``
+     - 2.8
+   * - 12 to 15
+     - 16
+     - ``0.019*S[L]``
+     - 3.2
+   * - 16 to 19
+     - 32
+     - ``0.010*S[L]``
+     - 3.1
+   * - 20 to 23
+     - 64
+     - ``0.004*S[L]``
+     - 3.7
 
 For a lane busy at the snapshot, ``S[L]`` is the sum of ``C`` over the search's candidates with
 ``|d(m, bin[L])| <= 3`` (34 bits, 0 when there is none). A lane assigned earlier in the same search
@@ -182,12 +209,14 @@ of 1.1 rad, whose odd harmonic ``n`` puts lines ``2*n`` bins off at ``1/n^2`` of
 two-bin lines, and the data bits add the odd harmonics of 200 Hz. With the carrier up to half a bin
 off its lane's bin, a line can therefore fall on any bin from 4 to 23 off. In the model no line
 beyond 22 bins reaches a ``DET_THRESHOLD`` of ``0x0010_0000`` at 11,000 counts over four frames. The
-factors come from the model's line-margin check, over lone beacons of 2,000 to 11,000 counts,
-offsets of 0 to 0.5 bin, ``DET_THRESHOLD`` ``0x0100_0000``, ``0x0040_0000`` and ``0x0010_0000`` and
-``DET_FRAMES`` 1 and 4. The strongest line found is ``0.113*S[L]`` from 4 to 7 bins and
-``0.044*S[L]`` beyond, which leaves a margin of 2.2 and 2.8, so leakage and noise do not turn a line
-into a carrier. A carrier that exceeds a quarter of ``S[L]`` (an eighth beyond 7 bins) is not a line
-and collides. The reference is the sum rather than the largest candidate because a modulated lane's
+factor doubles every four bins, as the lines fall with their distance, so a carrier that stands
+above the lines at its own distance is never taken for one. The strongest lines in the table come
+from the model's line-margin check, over lone beacons of 2,000 to 11,000 counts, offsets of 0 to
+0.5 bin, ``DET_THRESHOLD`` ``0x0100_0000``, ``0x0040_0000`` and ``0x0010_0000`` and ``DET_FRAMES``
+1 and 4. Each factor leaves a margin of at least 2.2 over them, so leakage and noise do not turn a
+line into a carrier. A carrier with ``k*C > S[L]`` is not a line, and it collides or takes a lane.
+A 3,000-count beacon beside an 11,000-count one measures about 0.07 to 0.09 of ``S[L]`` in the
+model, so it is assigned during its preamble from 12 bins off. The reference is the sum rather than the largest candidate because a modulated lane's
 carrier and both two-bin lines all count in it. Against the largest candidate the lines reach 0.21
 while a carrier 4.7 dB below a beacon can measure 0.26, which leaves no factor with margin.
 
@@ -228,8 +257,8 @@ Decision
       search.
    d. A candidate that is not passed over takes the lowest lane assigned earlier in the same
       search whose candidate (power ``C[L]``) it outweighs, and the lane takes its bin and ``F8``.
-      It outweighs that candidate when ``|d| <= 3`` and ``C > C[L]``, when ``4 <= |d| <= 7`` and
-      ``4*C[L] <= C``, or when ``8 <= |d| <= 23`` and ``8*C[L] <= C``, that is when the lane's
+      It outweighs that candidate when ``|d| <= 3`` and ``C > C[L]``, or when ``4 <= |d| <= 23``
+      and ``k*C[L] <= C`` with the line factor ``k`` of its distance, that is when the lane's
       candidate is a side lobe or a line of this one. A frame that cuts a preamble shows side lobes
       a few bins off, and the lowest of them comes first. Otherwise the candidate is assigned to
       the lowest free lane, if there is one. Either way its pending entry, if any, is removed.
