@@ -320,6 +320,15 @@ the RTL, and each has a testbench run that fails on release 1.2's RTL.
      - The other domain's clear passes a two-flip-flop synchronizer in the receiving clock and acts
        synchronously (interface, Resets).
      - ``reset_commit`` with the crossing probed (``make reset-commit``)
+   * - DR-28
+     - A 3,000-count beacon that starts 16 to 22 bins from an 11,000-count one in flight measures 0.07
+       to 0.09 of the lane's summed power, under the one factor of 8 that held from 8 to 23 bins.
+       It is taken for a line during its preamble and, once in its message, stays below the
+       threshold, so it never gets a lane.
+     - high
+     - The line factor doubles every four bins, from 4 at 4 to 7 bins to 64 at 20 to 23 bins, as
+       the lines fall with their distance (specification, Masks and capture range).
+     - ``beacon_beside``
 
 Results of the flow runs
 ========================
