@@ -1077,6 +1077,105 @@ def case_disable_cut_group():
             "lines": lines}
 
 
+# beacon_beside
+
+BESIDE_PERIOD = 1088
+BESIDE_NOISE = 30
+BESIDE_DELAY = 2000
+BESIDE_BINS = 19
+BESIDE_READ = 256
+BESIDE_STATUS = (((1 << LANES) - 1) << 16) | om.FFT_LATE | om.SCHED_LATE
+WIDE_LANES = 10
+# release 1.3 took one factor of 8 from 8 to 23 bins
+RELEASE_13_FACTORS = ((7, 4), (11, 8), (15, 8), (19, 8), (23, 8))
+
+
+def beside_run(i, q, reads=(), lanes=LANES, factors=None):
+    saved = om.LINE_FACTORS
+    if factors is not None:
+        om.LINE_FACTORS = factors
+    try:
+        model = om.Otranto(i, q, t0=T0, lanes=lanes, frame_period=BESIDE_PERIOD, det_frames=DET_FRAMES,
+                           threshold=THRESHOLD, capture=CAPTURE, pll_gains=PLL_GAINS)
+        model.run(probes=probe_times(reads))
+    finally:
+        om.LINE_FACTORS = saved
+    return model
+
+
+def line_ratio(model, burst, lane_bin):
+    """the assigned candidate's power over S[L] of the lane at lane_bin, in the search that assigned it"""
+    search = next(s for s in model.searches if s["apply"] == burst["assigned"])
+    power = sum(c["C"] for c in search["candidates"] if abs(om.bin_distance(c["m"], lane_bin)) <= om.MASK_REACH)
+    own = next(c["C"] for c in search["candidates"] if c["m"] == burst["bin"])
+    return own / power if power else None
+
+
+def case_beacon_beside():
+    """a weak beacon 19 bins below a strong one, starting in the strong one's preamble"""
+    strong = Emitter("S", 3000, 280, 2, 11000, long_message=False)
+    weak = Emitter("W", strong.start + BESIDE_DELAY, strong.m - BESIDE_BINS, 0, 3000, long_message=True)
+    emitters = [strong, weak]
+    n = weak.start + burst_samples(True) + 3 * DET_FRAMES * BESIDE_PERIOD
+    i, q = build_signal(n, emitters, 121, noise=BESIDE_NOISE)
+    probe = beside_run(i, q)
+    problems = check_bursts(probe, emitters)
+    if len(probe.records) != 2:
+        problems.append("%d records for 2 beacons" % len(probe.records))
+    result = {"model": probe, "emitters": emitters, "problems": problems, "lines": [], "i": i, "q": q}
+    if problems:
+        return result
+
+    # W's lane and the busy bits, read in W's preamble
+    first, second = strong.burst, weak.burst
+    preamble_end = weak.start + beacon.PREAMBLE_SAMPLES
+    if second["assigned"] >= preamble_end:
+        problems.append("W assigned at %d, after its preamble ends at %d" % (second["assigned"], preamble_end))
+    n = last_record(probe) + TAIL
+    i, q = i[:n], q[:n]
+    read_at = second["assigned"] + BESIDE_READ
+    reads = [(read_at, STATUS, BESIDE_STATUS), (read_at, 0x20 + second["lane"], 0)]
+    model = beside_run(i, q, reads)
+    if model.records != probe.records:
+        problems.append("the trimmed stream gives other records")
+    reads = [(t, a, lane_status_mask(model, t, a - 0x20) if a >= 0x20 else m) for t, a, m in reads]
+    entries = read_entries(model, reads)
+    busy = ((1 << first["lane"]) | (1 << second["lane"])) << 16
+    if entries[0][3] != busy:
+        problems.append("STATUS %08x at the read, lanes %d and %d busy expected" % (
+            entries[0][3], first["lane"], second["lane"]))
+
+    # release 1.3's factors, and a ten-lane build
+    old = beside_run(i, q, reads, factors=RELEASE_13_FACTORS)
+    old_lanes = [b for b in old.bursts() if abs(om.bin_distance(b["bin"], weak.m)) <= 1]
+    old_records = [b["bin"] for b in old.bursts() if "record" in b]
+    differ = [t for t, _, address, data, mask in entries if (old.probe_values[t][address] ^ data) & mask]
+    if old_lanes or old_records != [first["bin"]] or not differ:
+        problems.append("with release 1.3's factors W is assigned %s, records at bins %s, reads differ at %s" % (
+            [b["assigned"] for b in old_lanes], old_records, differ))
+    wide = beside_run(i, q, lanes=WIDE_LANES)
+    if wide.records != model.records:
+        problems.append("at LANES %d the records differ" % WIDE_LANES)
+
+    ratio = line_ratio(model, second, first["bin"])
+    lines = [
+        "W on lane %d at sample %d, %d samples after its start and %d before its preamble ends, its candidate "
+        "%.3f of S[L] at %d bins" % (second["lane"], second["assigned"], second["assigned"] - weak.start,
+                                     preamble_end - second["assigned"], ratio, BESIDE_BINS),
+        "reads at %d: STATUS %08x, LANE_STATUS %d %08x" % (read_at, entries[0][3], second["lane"], entries[1][3]),
+        "with release 1.3's factors: W %s, records at bins %s, reads differ at %s" % (
+            "never assigned" if not old_lanes else "assigned", ", ".join(str(m) for m in old_records),
+            ", ".join(str(t) for t in sorted(set(differ)))),
+        "at LANES %d: %d records, %s" % (WIDE_LANES, len(wide.records),
+                                         "the same" if wide.records == model.records else "others"),
+    ]
+    gaps = frame_gaps(n, BESIDE_PERIOD)
+    result.update(model=model, i=i, q=q, records=model.records, gaps=gaps, lines=lines,
+                  setup=setup_entries(BESIDE_PERIOD, DET_FRAMES, THRESHOLD), entries=entries,
+                  meta=[3, 0, 0, 0, 0, 0, 0, 0, len(gaps), 0])
+    return result
+
+
 SETUPS = {"twiddle": (TWIDDLE_PERIOD, TWIDDLE_FRAMES)}
 
 CASES = {
@@ -1091,6 +1190,7 @@ CASES = {
     "beacon_lines": case_beacon_lines,
     "timeout_barred": case_timeout_barred,
     "disable_cut_group": case_disable_cut_group,
+    "beacon_beside": case_beacon_beside,
 }
 
 
