@@ -84,7 +84,7 @@
       "+case=collide",
       "+case=status_flags",
       "+case=status_meet",
-      "+case=hk_queue_full,reset_commit,disable_cut_frame,beacon_follows,beacon_lines,disable_cut_group,timeout_barred"
+      "+case=hk_queue_full,reset_commit,disable_cut_frame,beacon_follows,beacon_lines,disable_cut_group,timeout_barred,beacon_beside"
     ]
   },
   "spec": "doc/spec.rst",
