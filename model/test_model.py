@@ -563,6 +563,31 @@ def test_collision_check_fails_when_every_line_position_is_masked(monkeypatch):
     assert list(first["collisions"]) != [0]
 
 
+BESIDE_DISTANCES = (16, 19, 22, -16, -19, -22)
+
+
+def late_beside_a_strong_beacon(distances):
+    """distances at which a weak long beacon gets no lane before its preamble ends"""
+    late = []
+    for index, distance in enumerate(distances):
+        strong = (3000, 300.2, 11000, False)
+        weak = (3000 + 2000 + 1000 * index, 300 + distance, 3000, True)
+        model, _ = beacon_block([strong, weak], noise=30, seed=20 + index)
+        taken = [b["assigned"] for b in model.bursts() if abs(om.bin_distance(b["bin"], weak[1])) <= 1]
+        if not taken or taken[0] >= weak[0] + beacon.PREAMBLE_SAMPLES:
+            late.append(distance)
+    return late
+
+
+def test_weak_beacon_beside_a_strong_one_takes_a_lane_in_its_preamble():
+    assert late_beside_a_strong_beacon(BESIDE_DISTANCES) == []
+
+
+def test_beside_check_fails_with_one_line_factor_beyond_seven_bins(monkeypatch):
+    monkeypatch.setattr(om, "LINE_FACTORS", ((7, 4), (11, 8), (15, 8), (19, 8), (23, 8)))
+    assert late_beside_a_strong_beacon(BESIDE_DISTANCES) == list(BESIDE_DISTANCES)
+
+
 # loop gains
 
 def test_loop_gains_pass():
