@@ -1086,7 +1086,7 @@ BESIDE_BINS = 19
 BESIDE_READ = 256
 BESIDE_STATUS = (((1 << LANES) - 1) << 16) | om.FFT_LATE | om.SCHED_LATE
 WIDE_LANES = 10
-# release 1.3 took one factor of 8 from 8 to 23 bins
+# one factor of 8 from 8 to 23 bins, under which W is taken for a line
 RELEASE_13_FACTORS = ((7, 4), (11, 8), (15, 8), (19, 8), (23, 8))
 
 
