@@ -363,9 +363,9 @@ and of ``LANE_STATUS`` beyond the last lane return zero.
    * - 30
      - ``REVISION``
      - R
-     - 2
-     - the layout's revision: 2 in release 1.3 and 1 in release 1.2; releases 1.0 and 1.1 read
-       zero here, as at any unused address
+     - 3
+     - the layout's revision: 3 in release 1.4, 2 in release 1.3 and 1 in release 1.2; releases 1.0
+       and 1.1 read zero here, as at any unused address
 
 Status flags
 ------------

@@ -563,6 +563,10 @@ Releases
      - release 1.2's RTL with the fixes of design review DR-23 to DR-27
      - the flow from the RTL, on release 1.1's outline
      - ``REVISION`` reads 2, and a ``HOUSEKEEPING`` write waits while the record output is full
+   * - 1.4
+     - release 1.3's RTL with the line factors of each distance (design review DR-28)
+     - the flow from the RTL, on release 1.1's outline
+     - ``REVISION`` reads 3
 
 The four error flags of ``STATUS`` take their events from registered one-cycle pulses:
 ``fft_late`` from the channelizer when a frame is skipped because the previous one is still being

@@ -681,7 +681,7 @@ class Scheduler:
 # status flags and identification
 
 ID_BASE = 0x0A5A0000
-REVISION = 2
+REVISION = 3
 FFT_LATE = 0x04
 SCHED_LATE = 0x08
 CAND_OVERFLOW = 0x10

@@ -715,5 +715,5 @@ def test_block_check_fails_when_the_clear_wins():
 def test_block_registers_identify_the_release():
     _, model = noise_block(probes=[100])
     values = model.probe_values[100]
-    assert values[0x00] == 0x0A5A0004 and values[0x30] == 2
+    assert values[0x00] == 0x0A5A0004 and values[0x30] == 3
     assert values[0x02] == 0x00000043

@@ -75,7 +75,7 @@ module ring_registers #(
   localparam logic [7:0] REVISION      = 8'h30;
 
   localparam logic [31:0] ID_VALUE = 32'h0a5a_0000 + 32'(LANES);
-  localparam logic [31:0] REVISION_VALUE = 32'd2;
+  localparam logic [31:0] REVISION_VALUE = 32'd3;
 
   logic        write;
   logic        commit;

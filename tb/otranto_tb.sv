@@ -27,7 +27,7 @@ module otranto_tb;
   localparam logic [7:0] ADDR_RING_DROPS = 8'h12;
   localparam logic [7:0] ADDR_LANE_STATUS = 8'h20;
   localparam logic [7:0] ADDR_REVISION = 8'h30;
-  localparam logic [31:0] REVISION_VALUE = 32'd2;
+  localparam logic [31:0] REVISION_VALUE = 32'd3;
 
   localparam logic [7:0] OP_WRITE = 8'h40;
   localparam logic [7:0] OP_READ = 8'h80;
