@@ -11,7 +11,7 @@ STRONG = 11000
 NOISE = 30
 
 
-def beside(strong_bin, eighths, distance, delay, amplitude, seed, lanes):
+def beside(strong_bin, eighths, distance, delay, amplitude, seed, lanes, threshold):
     """a long beacon starting delay samples after a short strong one, distance bins from it"""
     rng = random.Random(seed)
     strong_bits = beacon.message_bits(rng, False)
@@ -26,7 +26,7 @@ def beside(strong_bin, eighths, distance, delay, amplitude, seed, lanes):
     beacon.add_beacon(signal, weak_start, beacon.bin_frequency(weak_bin, rng.uniform(-2, 2)), amplitude, weak_bits,
                       rng.uniform(0, 6.28))
     i, q = beacon.quantize(signal, NOISE, seed)
-    model = om.Otranto(i, q, lanes=lanes)
+    model = om.Otranto(i, q, lanes=lanes, threshold=threshold)
     model.run()
     weak = [b for b in model.bursts() if abs(om.bin_distance(b["bin"], weak_bin % 1024)) <= om.MASK_REACH]
     in_preamble = any(b["assigned"] < weak_start + beacon.PREAMBLE_SAMPLES for b in weak)
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--first", type=int, default=12, help="nearest distance in bins that must be assigned")
     parser.add_argument("--cases", type=int, default=6)
     parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=0x01000000)
     args = parser.parse_args()
     factors = [int(f) for f in args.factors.split(",")]
     if len(factors) != len(om.LINE_FACTORS):
@@ -51,8 +52,8 @@ def main():
     # default configuration; the strong beacon within 350 bins of the centre and a quarter bin off,
     # the weak one 2,000 to 42,000 samples later, above and below it in turn
     ok = True
-    print("%d-count beacon beside a %d-count one, %d cases a distance, factors %s" % (
-        args.amplitude, STRONG, args.cases, ",".join(map(str, factors))))
+    print("%d-count beacon beside a %d-count one, %d cases a distance, DET_THRESHOLD 0x%08x, factors %s" % (
+        args.amplitude, STRONG, args.cases, args.threshold, ",".join(map(str, factors))))
     print("%8s %12s %8s" % ("|d|", "in preamble", "record"))
     for distance in range(args.first, om.LINE_REACH + 1):
         assigned = records = 0
@@ -63,7 +64,7 @@ def main():
             delay = rng.randint(2000, 42000)
             sign = 1 if k % 2 else -1
             in_preamble, record = beside(strong_bin, eighths, sign * distance, delay, args.amplitude,
-                                         7 * distance + k, args.lanes)
+                                         7 * distance + k, args.lanes, args.threshold)
             assigned += in_preamble
             records += record
         good = assigned == args.cases
