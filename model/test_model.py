@@ -541,6 +541,38 @@ def test_one_beacon_takes_one_lane(threshold):
     assert failed == []
 
 
+def lone_beacon_misses(frame_period, det_frames, threshold, amplitudes):
+    """lone beacons that do not take exactly one lane and give their record"""
+    missed = []
+    starts = [1000 + 389 * k % (frame_period * det_frames) for k in range(6)]
+    for amplitude in amplitudes:
+        for index, start in enumerate(starts):
+            offset = (index % 6) / 10
+            model, decoded = beacon_block([(start, 150 + offset, amplitude, bool(index % 2))], seed=amplitude + index,
+                                          frame_period=frame_period, det_frames=det_frames, threshold=threshold)
+            if len(model.bursts()) != 1 or not decoded:
+                missed.append((amplitude, offset, len(model.bursts()), len(model.records)))
+    return missed
+
+
+# at the default threshold a beacon under about 3,000 counts half a bin off is no candidate at all
+LONE_CONFIGURATIONS = [
+    (1088, 4, 0x01000000, range(4000, 11001, 1000)),
+    (1088, 4, 0x00400000, range(2000, 11001, 1000)),
+    (1088, 1, 0x00100000, range(2000, 11001, 1000)),
+]
+
+
+@pytest.mark.parametrize("frame_period,det_frames,threshold,amplitudes", LONE_CONFIGURATIONS)
+def test_lone_beacon_takes_one_lane_and_gives_its_record(frame_period, det_frames, threshold, amplitudes):
+    assert lone_beacon_misses(frame_period, det_frames, threshold, amplitudes) == []
+
+
+def test_lone_beacon_check_fails_when_no_line_is_masked(monkeypatch):
+    monkeypatch.setattr(om, "LINE_FACTORS", tuple((reach, 1 << 40) for reach, _ in om.LINE_FACTORS))
+    assert lone_beacon_misses(1088, 1, 0x00100000, (11000,)) != []
+
+
 def carrier_beside_a_beacon():
     # the carrier sits on the beacon's third harmonic line, 4.7 dB below the beacon
     start = 1000
