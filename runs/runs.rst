@@ -240,3 +240,13 @@ at the fast corner. Runs 06 to 15 that ran the sign-off command give its figures
      - 0
      - 0
      - 2.05
+   * - :doc:`23 <23_release_1_4>`
+     - e65aaa2
+     - 4
+     - GDS, full sign-off, SIGNOFF PASS, release 1.4
+     - +0.229
+     - 0
+     - +0.142 (fast)
+     - 0
+     - 0
+     - 2.05

@@ -3,19 +3,19 @@ otranto,bench_concurrent_bursts,4
 otranto,bench_cycles,1.7471e+06
 otranto,bench_reacquire_cycles,520
 otranto,bench_sample_rate_ksps,7968.9
-otranto,cell_area_um2,2.05385e+06
+otranto,cell_area_um2,2.04767e+06
 otranto,core_area_um2,4.18545e+06
 otranto,die_area_um2,4.27641e+06
 otranto,excepted_endpoints,28858
 otranto,exceptions,10
-otranto,hold_slack_ns,0.144802
+otranto,hold_slack_ns,0.141871
 otranto,max_delays_ns,7.843
 otranto,period_ns,7.843
-otranto,power_mw,80.405
-otranto,setup_slack_ns,0.206301
-otranto,synth_cells,122473
+otranto,power_mw,80.1103
+otranto,setup_slack_ns,0.228752
+otranto,synth_cells,122385
 otranto,timed_endpoints,87492
-otranto,wire_length_um,5.93176e+06
+otranto,wire_length_um,6.00292e+06
 otranto-eco,bench_concurrent_bursts,4
 otranto-eco,bench_cycles,1.7471e+06
 otranto-eco,bench_reacquire_cycles,520
