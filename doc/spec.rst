@@ -503,8 +503,8 @@ lanes make 117,974 cells, five about 141,000.
 
 As built in release 1.1, the block has 117,974 synthesized cells by the sign-off command's count
 (117,983 by the synthesis report, which the outline below uses), about 23,400 in each lane. Release
-1.3 has 122,473, of which 8,572 are the scheduler's and about 23,560 each lane's. Both have nine
-SRAM instances:
+1.3 has 122,473, of which 8,572 are the scheduler's and about 23,560 each lane's, and release 1.4
+has 122,385, of which 9,545 are the scheduler's. All have nine SRAM instances:
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +534,7 @@ SRAMs fills 62% of a core of 2,505.12 x 1,670.76 um (4.185 mm2), in a die of 2,5
 frozen at commit ``1eb578a``, with 127,800 cells in a die of 2,582.40 x 1,731.24 um (4.471 mm2).
 A later change of the RTL needs a reason from a sign-off report, a review or a failing test, and is
 recorded with that reason. Release 1.3's RTL changes for the five failing cases of design review
-DR-23 to DR-27 and is laid out in release 1.1's outline.
+DR-23 to DR-27, release 1.4's for DR-28, and both are laid out in release 1.1's outline.
 
 Releases
 ========
