@@ -2,7 +2,7 @@
 Run 23: release 1.4, a weaker beacon beside a strong one
 ========================================================
 
-The sources of commit ``e65aaa2``, ``LANES = 4``. Release 1.3's mask took a weaker beacon that starts within 23 bins
+Release commit ``fc1305b``, on the sources of commit ``e65aaa2``, ``LANES = 4``. Release 1.3's mask took a weaker beacon that starts within 23 bins
 of a strong beacon in flight for one of the strong beacon's lines, so the weaker beacon got no lane
 during its preamble and was lost (design review DR-28). The line factor now follows the lines'
 distance. The specification, the reference model and the RTL changed together, ``REVISION`` reads
@@ -188,7 +188,12 @@ Sign-off
      - Result
    * - ``signoff run signoff/otranto.toml --record`` (``-j 8``, 50 minutes)
      - the project's build of commit ``e65aaa2``'s sources
-     - SIGNOFF PASS, 29 checks, record written (``runs/signoff.csv``)
+     - SIGNOFF PASS, 29 checks, record written (``runs/signoff.csv``, commit ``fc1305b``)
+   * - ``make signoff`` (``THREADS=8``)
+     - a fresh clone of ``fc1305b`` beside the lock, build folder empty
+     - every own check passed; SIGNOFF PASS with 30 checks, the lock and the record among them; the
+       stricter antenna check found 0 markers; exit 0 after 52 minutes (bench 61 s, coverage 99.2%
+       and 98.4%, mutants 28 of 30 and 18 of 20); its DEF byte-identical to the record run's
 
 
 Not checked

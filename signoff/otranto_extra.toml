@@ -1,6 +1,7 @@
 # The block's configuration with the kit's extra DRC rules on, for a run of the drc check alone
 # (signoff run signoff/otranto_extra.toml --only drc --out ...). Release 1.0's sign-off leaves these
-# rules out, as the command does for any release over 10,000 cells; runs/16 records their result.
+# rules out, as the command does for any release over 10,000 cells; run 17's record gives their
+# result.
 include = "signoff/otranto.block.toml"
 name = "otranto-extra"
 design = "design.json"
