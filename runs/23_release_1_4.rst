@@ -194,6 +194,12 @@ Sign-off
      - every own check passed; SIGNOFF PASS with 30 checks, the lock and the record among them; the
        stricter antenna check found 0 markers; exit 0 after 52 minutes (bench 61 s, coverage 99.2%
        and 98.4%, mutants 28 of 30 and 18 of 20); its DEF byte-identical to the record run's
+   * - ``.ci/run``
+     - a clean clone of ``33c00d2``, empty home folder
+     - passed in 17 minutes; bench 50 s, coverage 99.2% and 98.4%, mutants 28 of 30 and 18 of 20;
+       its DEF byte-identical to the release build's
+
+``make band-margin`` routed the block globally with the band at 50% and left no overflow.
 
 
 Not checked
