@@ -333,9 +333,9 @@ the RTL, and each has a testbench run that fails on release 1.2's RTL.
 Results of the flow runs
 ========================
 
-The rows covered by the flow were last run in run 19 (commit ``46a3ca7``, see Runs) on the layout
-of release 1.1, and every check named below passed there. The figures are given once, in the
-README's targets table and the run 19 record, or in the flow report named in the row. The
+The rows covered by the flow were last run in run 23 (release 1.4, commit ``fc1305b``, see Runs) on
+the layout of release 1.4, and every check named below passed there. The figures are given once, in
+the README's targets table and the run 23 record, or in the flow report named in the row. The
 testbench rows are covered by the sign-off bench check, in which every run passes. The
 reserved-track probe with the wires one track over ran only in run 06.
 
@@ -363,7 +363,7 @@ reserved-track probe with the wires one track over ran only in run 06.
        integration notes' clock table for all three); the slack and clocks checks pass
    * - DR-4
      - placement run with utilization per region, global route
-     - the west region and the lanes between 62% and 65% placed and the band at 59%
+     - the west region at 66%, the lanes between 64% and 65% placed and the band at 63%
        (``place_regions.rpt``), no overflow at global route, nor with the band filled five points
        less (``make band-margin``)
    * - DR-5

@@ -8,7 +8,7 @@ horizontal Metal5 track in four over its core is left empty for the chip's own w
 clocks, ``clk`` at 127.5 MHz and ``ring_clk`` at 25 MHz, which are asynchronous to each other, and
 two timing modes: ``func`` for operation and ``shift`` for scan shift.
 
-The figures are those of release 1.3, laid out from the RTL by the flow of this commit, and of the
+The figures are those of release 1.4, laid out from the RTL by the flow of this commit, and of the
 views, checks and probes run on that layout. Each table names the target or report that gives its
 figures. Figures marked [#rc]_ rest on the one extraction described under Parasitics.
 
@@ -76,7 +76,7 @@ origin at the southwest corner of the die.
    * - ``rec_data``, ``rec_ready``, ``rec_valid``, ``rec_last``
      - east
      - Metal3
-     - y 575.40 to 1,028.16
+     - y 542.64 to 746.76
    * - ``ring_rst_n``, ``ring_out_frame``, ``ring_out``, ``ring_in_frame``, ``ring_in``,
        ``ring_clk``
      - north
@@ -112,20 +112,20 @@ every other arc from the clock pin.
      - ``ring_clk`` insertion (ns)
      - ``ring_clk`` skew (ns)
    * - slow
-     - 2.750
-     - 0.194
-     - 0.987
+     - 2.717
+     - 0.172
+     - 0.925
      - 0.011
    * - typ
-     - 1.757
-     - 0.096
-     - 0.646
-     - 0.012
+     - 1.748
+     - 0.104
+     - 0.612
+     - 0.009
    * - fast
-     - 1.218
-     - 0.072
-     - 0.450
-     - 0.012
+     - 1.214
+     - 0.081
+     - 0.431
+     - 0.009
 
 Insertion is the latest arrival over a clock's sinks, and skew the spread of their arrivals. Both
 are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), which
@@ -133,7 +133,7 @@ are printed by ``make clock-tree`` (``clock:`` lines, one corner a session), whi
 sinks and 311 ``ring_clk`` sinks. The mean arrival at the sinks is the reference of the port budgets
 in the sign-off command's timing, and is given at each corner by the figures
 ``clock_arrival_clk_func_*`` of the sign-off report (``build/signoff/otranto/report.json``): in
-run 22 2.663, 1.705 and 1.174 ns for ``clk`` and 1.008, 0.653 and 0.453 ns for ``ring_clk`` at
+run 23 2.637, 1.693 and 1.168 ns for ``clk`` and 0.939, 0.616 and 0.430 ns for ``ring_clk`` at
 the slow, typ and fast corners. The chip's tree must deliver ``clk`` to the block's pin about one mean arrival ahead of the chip's
 registers that exchange data with the block, so that both sides see the same edge.
 
@@ -231,24 +231,23 @@ Timing views
 Each timing view is written with only its own corner's libraries loaded, from its mode's
 constraints and the extracted wires [#rc]_. The ``func`` and ``shift`` views differ only at the
 reset pins. With ``test_mode`` high the reset pins reach every flip-flop through the reset tree, so
-the recovery before ``clk`` at the pin grows by about 6.3 ns at the slow corner. The views carry
+the recovery before ``clk`` at the pin grows by about 5.7 ns at the slow corner. The views carry
 these recovery checks as setup arcs (``setup_rising``) of the reset pins, and neither pin has a
 hold or removal arc.
 
-The minimum period of ``ring_clk`` is 5.734 ns at the slow corner, 3.722 ns at typ and 2.529 ns at
+The minimum period of ``ring_clk`` is 6.783 ns at the slow corner, 4.387 ns at typ and 2.982 ns at
 fast in both modes, far below its 40 ns period. The arc is the period less the smallest slack
 between two ``ring_clk`` registers, recovery included. Both modes constrain ``ring_clk`` alike, at
 40 ns with the same margins and budgets. The smallest slack is that of the data path from
-``u_ring.u_crossing.request`` to ``u_ring.u_queue.slot[1][15]``, 34.266 ns at the slow corner in
+``u_ring.u_crossing.request`` to ``u_ring.u_queue.slot[1][18]``, 33.217 ns at the slow corner in
 both modes, so the arc is the same in both. The reset mux of ``u_ring_reset`` passes the
 synchronizer's ``stage2`` to the ring's reset pins with ``test_mode`` low and ``ring_rst_n`` itself
 with it high, so only ``func`` times a recovery from a ``ring_clk`` register. Its smallest slack,
-from ``u_ring_reset.stage2`` to ``u_ring.u_node.data[31]``, is 37.150 ns, more than the data
+from ``u_ring_reset.stage2`` to ``u_ring.u_node.data[17]``, is 36.535 ns, more than the data
 path's. Both slacks are from ``report_checks`` on the views' own inputs.
 
-Away from the reset pins every arc of the two modes agrees within 0.46 ps, and every pin, the scan
-ports included, carries the same arcs in both. One table, of ``rec_data[36]`` at the slow corner,
-has a load point fewer in ``func``, and the point left out lies on the line between its neighbours.
+Away from the reset pins every arc of the two modes agrees within 0.28 ps, every table has the same
+shape in both, and every pin, the scan ports included, carries the same arcs in both.
 
 .. list-table:: Recovery before the clock at the pin, largest value of the view's table [#rc]_
    :header-rows: 1
@@ -260,24 +259,24 @@ has a load point fewer in ``func``, and the point left out lies on the line betw
      - fast (ns)
    * - ``rst_n`` to ``clk``
      - ``func``
-     - -1.325
-     - -0.837
-     - -0.585
+     - -1.306
+     - -0.824
+     - -0.578
    * - ``rst_n`` to ``clk``
      - ``shift``
-     - 4.995
-     - 3.138
-     - 2.029
+     - 4.404
+     - 2.780
+     - 1.825
    * - ``ring_rst_n`` to ``ring_clk``
      - ``func``
-     - 0.646
-     - 0.433
-     - 0.302
+     - 0.781
+     - 0.496
+     - 0.336
    * - ``ring_rst_n`` to ``ring_clk``
      - ``shift``
-     - 2.809
-     - 1.793
-     - 1.180
+     - 3.381
+     - 2.143
+     - 1.406
 
 ``make views-check`` prints this table from the timing views (``views: recovery`` lines), and the
 comparison of the two modes away from the reset pins on the line that follows them.
@@ -328,24 +327,24 @@ fit in what the block leaves of that bound:
      - fast (ns)
    * - ``rst_n``
      - ``func``
-     - 7.335
-     - 7.532
-     - 7.641
+     - 7.306
+     - 7.514
+     - 7.630
    * - ``rst_n``
      - ``shift``
-     - 0.988
-     - 3.544
-     - 5.036
+     - 1.626
+     - 3.922
+     - 5.257
    * - ``ring_rst_n``
      - ``func``
-     - 6.760
-     - 7.163
-     - 7.386
+     - 6.767
+     - 7.165
+     - 7.380
    * - ``ring_rst_n``
      - ``shift``
-     - 4.757
-     - 5.901
-     - 6.568
+     - 4.170
+     - 5.517
+     - 6.307
 
 Each timing view stage of ``make views`` prints its row of this table
 (``views: MODE CORNER: PIN to the flip-flops it clears``), which stays in the stage's log,
@@ -354,7 +353,7 @@ Each timing view stage of ``make views`` prints its row of this table
 In ``func`` a pin clears its own domain's reset synchronizer and the first stage of the other
 domain's clear synchronizer. The ``shift`` figures bind, because there each pin also reaches every
 flip-flop of its domain directly. Note that a top that applies the same bound through a view reads
-more slack than this table gives, 3.301 ns for ``rst_n`` in ``shift`` at the slow corner
+more slack than this table gives, 3.897 ns for ``rst_n`` in ``shift`` at the slow corner
 (``make views-top``). The recovery arc of a view already has the clock insertion taken off, and
 ignoring clock latency at the top drops it a second time, so the table is the figure to use.
 
@@ -455,7 +454,7 @@ The layer, pitch, offset and width are those of the rules stage's report
 and their span, and the abstract stage of ``make views`` prints the openings.
 
 On the routed block, from which its GDS is streamed, the compliance check (``make compliance``)
-finds no shape on any reserved track (0 of 48,345 Metal5 shapes). With a 0.2 um Metal5 wire on each
+finds no shape on any reserved track (0 of 49,924 Metal5 shapes). With a 0.2 um Metal5 wire on each
 of the 995 tracks across the core, the router's design rule check finds no marker (``make
 reserved-probe``). For the abstract, the router's check of a top with a wire on
 each of the 995 tracks finds no marker (``abstract:`` line of ``make views-check``). The probe's
@@ -509,27 +508,27 @@ which a top cannot see through a view. The budgets then count from the clock edg
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - setup from a west input (``time_count[31]``)
-     - 4.035
-     - 4.089
-     - 4.154
-   * - setup to an east output (``rec_last``)
-     - -0.295
-     - 1.156
-     - 1.973
-   * - hold from a west input (``smp_i[6]``)
-     - -1.836
-     - -1.225
-     - -0.889
-   * - hold to an east output (``rec_data[26]``)
-     - 3.079
-     - 1.929
-     - 1.307
+   * - setup from a west input (``time_count[29]``)
+     - 4.056
+     - 4.101
+     - 4.159
+   * - setup to an east output (``rec_data[1]``)
+     - -0.258
+     - 1.184
+     - 1.996
+   * - hold from a west input (``time_count[32]`` at slow, ``smp_q[12]`` at typ and fast)
+     - -1.712
+     - -1.136
+     - -0.834
+   * - hold to an east output (``rec_data[25]``)
+     - 3.042
+     - 1.908
+     - 1.292
 
 ``make views-top`` prints these paths for each mode and corner (``top:`` lines).
 
-The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.84 ns
-after the clock at the block's pin, and the outputs change up to 4.00 ns after it at the slow corner.
+The two negative slacks come from the missing clock latency. Inputs must hold for up to 1.71 ns
+after the clock at the block's pin, and the outputs change up to 3.97 ns after it at the slow corner.
 Both close once the chip's tree delivers the block's clock early by about the mean arrival, as under
 Clocks, because the budgets then count from the same edge as inside the block.
 
@@ -572,6 +571,6 @@ then runs the checks on bad inputs, which they must fail. The abstract as the ro
 with Metal5 obstructed over the whole die, has all 995 tracks blocked and gives 995 markers. The
 bare top fails an abstract without ``rec_valid`` (``BAD_PIN`` names another pin). A copy of the
 views whose ``otranto_func_slow.lib`` gives the ``ring_clk`` minimum period as
-``values : "5.73391";`` fails on that line (``ALTERED_VIEW`` names another timing view).
+``values : "6.78253";`` fails on that line (``ALTERED_VIEW`` names another timing view).
 
 .. [#rc] Rests on the single extraction of the routed block's wires (see Parasitics).
