@@ -27,8 +27,8 @@ so every rail lies on a Metal5 track and the reserved tracks fall in the same pl
 pair. The routing tracks are 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5.
 
 The outline is fixed at the RTL freeze. The core of 2,505.12 x 1,670.76 um that release 1.1's scan
-netlist gave stands in the flow settings, and later netlists are placed in it: release 1.3's scan
-netlist of 122,482 cells fills it to 63.3%. ``FROZEN_CORE=derive`` sizes the core from the netlist
+netlist gave stands in the flow settings, and later netlists are placed in it: release 1.4's scan
+netlist of 122,394 cells fills it to 63.3%. ``FROZEN_CORE=derive`` sizes the core from the netlist
 again.
 
 The synthesized netlists give these outlines. The rows for 4 and 8 lanes are floorplan reports of
