@@ -201,12 +201,17 @@ Sign-off
 
 ``make band-margin`` routed the block globally with the band at 50% and left no overflow.
 
+``signoff run signoff/otranto_extra.toml --only drc -j 4`` read the record run's GDS with the kit's
+extra rules on, 862 rules in all, in 43 minutes, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 2560 s
+            note: density was not checked
+
 
 Not checked
 ===========
 
-* The kit's extra DRC rules were not run on this GDS, to leave memory and time to the sign-off
-  runs.
+* The density rules were not run, and the SRAMs are black boxes to DRC.
 * The new factors rest on the model's line-margin check over lone beacons and its neighbour check
   over one strong and one weak beacon. Mixes of more beacons were simulated only in the generated
   cases.
