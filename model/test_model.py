@@ -513,7 +513,7 @@ def test_beacon_after_a_record_at_its_frequency_at_the_default_configuration():
     assert successor_outcomes((205, 2048), (-0.4, -0.2, 0.2, 0.4)) == []
 
 
-def one_beacon_outcomes(threshold, frame_period, det_frames, amplitudes, starts):
+def one_beacon_outcomes(threshold, frame_period, det_frames, amplitudes, starts, lane_needed=False):
     failed = []
     for amplitude in amplitudes:
         for index, start in enumerate(starts):
@@ -521,7 +521,7 @@ def one_beacon_outcomes(threshold, frame_period, det_frames, amplitudes, starts)
             model, decoded = beacon_block([(start, 150 + offset, amplitude, bool(index % 2))], seed=amplitude + index,
                                           frame_period=frame_period, det_frames=det_frames, threshold=threshold)
             lanes = len(model.bursts())
-            if lanes > 1 or (lanes == 1 and not decoded):
+            if lanes > 1 or (lanes == 1 and not decoded) or (lane_needed and lanes == 0):
                 failed.append((amplitude, offset, start, lanes, len(model.records)))
     return failed
 
@@ -543,16 +543,8 @@ def test_one_beacon_takes_one_lane(threshold):
 
 def lone_beacon_misses(frame_period, det_frames, threshold, amplitudes):
     """lone beacons that do not take exactly one lane and give their record"""
-    missed = []
     starts = [1000 + 389 * k % (frame_period * det_frames) for k in range(6)]
-    for amplitude in amplitudes:
-        for index, start in enumerate(starts):
-            offset = (index % 6) / 10
-            model, decoded = beacon_block([(start, 150 + offset, amplitude, bool(index % 2))], seed=amplitude + index,
-                                          frame_period=frame_period, det_frames=det_frames, threshold=threshold)
-            if len(model.bursts()) != 1 or not decoded:
-                missed.append((amplitude, offset, len(model.bursts()), len(model.records)))
-    return missed
+    return one_beacon_outcomes(threshold, frame_period, det_frames, amplitudes, starts, lane_needed=True)
 
 
 # at the default threshold a beacon under about 3,000 counts half a bin off is no candidate at all
