@@ -25,17 +25,26 @@ def lone_beacon(amplitude, offset, start, frame_period, det_frames, threshold, l
     return model
 
 
-def main():
-    parser = argparse.ArgumentParser()
+def add_factors_option(parser):
     parser.add_argument("--factors", default=",".join(str(f) for _, f in om.LINE_FACTORS),
                         help="factors of the distance bands, comma separated (the model's by default)")
+
+
+def factor_bands(parser, text):
+    """the model's distance bands with the factors given on the command line"""
+    factors = [int(f) for f in text.split(",")]
+    if len(factors) != len(om.LINE_FACTORS):
+        parser.error("%d factors for %d bands" % (len(factors), len(om.LINE_FACTORS)))
+    return tuple((reach, factor) for (reach, _), factor in zip(om.LINE_FACTORS, factors))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_factors_option(parser)
     parser.add_argument("--noise", type=int, default=20)
     parser.add_argument("--margin", type=float, default=2.0)
     args = parser.parse_args()
-    factors = [int(f) for f in args.factors.split(",")]
-    if len(factors) != len(om.LINE_FACTORS):
-        parser.error("%d factors for %d bands" % (len(factors), len(om.LINE_FACTORS)))
-    bands = [(reach, factor) for (reach, _), factor in zip(om.LINE_FACTORS, factors)]
+    bands = factor_bands(parser, args.factors)
 
     # every line must reach a lane's mask, so the scheduler takes none of them
     om.LINE_FACTORS = tuple((reach, 1 << 40) for reach, _ in om.LINE_FACTORS)

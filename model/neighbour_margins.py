@@ -6,6 +6,7 @@ import numpy as np
 
 import beacon
 import otranto_model as om
+from line_margins import add_factors_option, factor_bands
 
 STRONG = 11000
 NOISE = 30
@@ -36,24 +37,20 @@ def beside(strong_bin, eighths, distance, delay, amplitude, seed, lanes, thresho
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--factors", default=",".join(str(f) for _, f in om.LINE_FACTORS),
-                        help="factors of the distance bands, comma separated (the model's by default)")
+    add_factors_option(parser)
     parser.add_argument("--amplitude", type=int, default=3000)
     parser.add_argument("--first", type=int, default=12, help="nearest distance in bins that must be assigned")
     parser.add_argument("--cases", type=int, default=6)
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--threshold", type=lambda text: int(text, 0), default=0x01000000)
     args = parser.parse_args()
-    factors = [int(f) for f in args.factors.split(",")]
-    if len(factors) != len(om.LINE_FACTORS):
-        parser.error("%d factors for %d bands" % (len(factors), len(om.LINE_FACTORS)))
-    om.LINE_FACTORS = tuple((reach, factor) for (reach, _), factor in zip(om.LINE_FACTORS, factors))
+    om.LINE_FACTORS = factor_bands(parser, args.factors)
 
     # default configuration; the strong beacon within 350 bins of the centre and a quarter bin off,
     # the weak one 2,000 to 42,000 samples later, above and below it in turn
     ok = True
     print("%d-count beacon beside a %d-count one, %d cases a distance, DET_THRESHOLD 0x%08x, factors %s" % (
-        args.amplitude, STRONG, args.cases, args.threshold, ",".join(map(str, factors))))
+        args.amplitude, STRONG, args.cases, args.threshold, ",".join(str(f) for _, f in om.LINE_FACTORS)))
     print("%8s %12s %8s" % ("|d|", "in preamble", "record"))
     for distance in range(args.first, om.LINE_REACH + 1):
         assigned = records = 0

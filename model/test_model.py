@@ -608,7 +608,7 @@ def test_weak_beacon_beside_a_strong_one_takes_a_lane_in_its_preamble():
 
 
 def test_beside_check_fails_with_one_line_factor_beyond_seven_bins(monkeypatch):
-    monkeypatch.setattr(om, "LINE_FACTORS", ((7, 4), (11, 8), (15, 8), (19, 8), (23, 8)))
+    monkeypatch.setattr(om, "LINE_FACTORS", gen_cases.RELEASE_13_FACTORS)
     assert late_beside_a_strong_beacon(BESIDE_DISTANCES) == list(BESIDE_DISTANCES)
 
 
